@@ -1,0 +1,123 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began, by readers who
+had only the requirements and the plan. Each finding below has the case that
+fails, its severity, what was changed, and the test or run that covers it. A
+second set of cases (R1 to R5) was found later by reading the plan against
+the requirements, and is handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The first cell count can pick 64 lanes, and an iteration then takes
+       about 150 cycles against a goal of 79.
+     - high
+     - The iteration goal follows the lane count (79 at 128 lanes, 151 at
+       64). The design is built at 128 lanes, the count that the goal of 79
+       assumes.
+     - workload run, ``FIGURE iteration_cycles``, against the goal
+   * - 2
+     - In a straight line of 128 bit positions each rotator crosses the
+       middle with 254 wires, and the eight rotators overflow a datapath
+       band 45 to 60 um high.
+     - high
+     - The bit arrangement of the register file and lanes is chosen from a
+       trial global route of the full design at 56%.
+     - trial global route with its congestion map, in runs/
+   * - 3
+     - core_rst_n falls just after an edge during a codeword. The
+       synchronous reset acts one edge later, so beat 41 is accepted by a
+       load unit that is being reset.
+     - high
+     - cw_ready, dec_valid and reg_ack are gated by their domain's reset pin
+       and their registers reset to 0.
+     - testbench check in every run that no transfer completes on an edge
+       at which its reset pin is low, in runs ``test=core_reset``,
+       ``test=fab_reset`` and ``test=reset_min``
+   * - 4
+     - Issue to update was counted as 5 cycles, but stages I to W take 6.
+     - medium
+     - The latency is counted from the issue cycle to the cycle whose edge
+       writes the rows, both included, and is 6. One reserve stage is kept,
+       so ``D`` is at most 6 and the latency at most 7.
+     - the model's bit-exact comparison at ``D = 5`` in every run, and the
+       latency check on the RTL pipeline
+   * - 5
+     - A decode with one restore adds 73 cycles, so the slope of decode
+       time over iterations reads 82 cycles while the datapath takes 77.
+     - medium
+     - The status beat reports iterations and restores, and the figure is
+       taken over codewords decoded without a restore.
+     - workload run
+   * - 6
+     - A threshold written during a decode reaches the core two or three
+       cycles after the request, at an unknown column.
+     - medium
+     - The configuration is copied into a working set when the first beat
+       of a codeword is accepted, and the status counters are updated
+       together when the status beat is sent.
+     - run ``test=registers``, compared with the model
+   * - 7
+     - The outline was sized before the flip-flops became scan flip-flops,
+       which raises the starting utilization from 56% to about 58%.
+     - medium
+     - The outline is computed from the netlist that enters placement, with
+       its scan flip-flops.
+     - floorplan check, utilization of the placed design
+   * - 8
+     - The sign-off limit of 100,000 cells is twice the estimate of 50,000.
+     - low
+     - No change. The limit is a ceiling, and the placed count is reported
+       against 50,000.
+     - README, targets table
+   * - R1
+     - A table with no 4-cycle can still give the parity part a lower rank
+       than H, and half of all data words then have no codeword. An encoder
+       that chooses its free bits by elimination hides this.
+     - high
+     - The parity part must have the rank of H, checked by the table's
+       generator, and test codewords are encoded from random data in the 64
+       data columns.
+     - the code table check in CI, and the model's encoder in every run
+   * - R2
+     - After a core reset in the middle of a codeword the source sends the
+       remaining beats, and a load unit that counts 72 beats stays out of
+       step with the input for good.
+     - high
+     - A codeword is 72 beats with cw_last on the last only. A short or
+       long codeword is discarded up to its cw_last and reported as a
+       framing error.
+     - runs ``test=framing`` and ``test=core_reset``
+   * - R3
+     - If the oscillation counters are scanned at every restore, the
+       suspects can change between pin patterns, and some combinations of
+       the first three suspects are never tried.
+     - medium
+     - The counters are scanned only in the restore that starts the tree,
+       and the suspects are held for all eight patterns.
+     - runs ``test=random`` with restores, compared with the model
+   * - R4
+     - In an 8 x 16 arrangement the short rotation stages cross the middle
+       of every row, so the horizontal wires fall only from 2,032 to about
+       1,920.
+     - medium
+     - To be judged from the trial global route, together with the
+       bit-reversed column order that the case suggests.
+     - trial global route in runs/
+   * - R5
+     - A core reset during a register read clears the read data while the
+       fabric side is about to capture it, and the read returns zeros or
+       mixed bits with a normal acknowledge.
+     - high
+     - The holding registers of the crossing have no reset and change only
+       for a new request, and the minimum core reset covers the time for the
+       fabric side to capture the data and drop its request.
+     - run ``test=core_reset`` and ``test=reset_min``

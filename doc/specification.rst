@@ -1,0 +1,369 @@
+Hotelier-BFD block specification
+================================
+
+Hotelier-BFD is the hard-decision LDPC decoder that every NAND read of the
+controller passes through before a failure is handed to the soft decoder. It
+is a backtracking bit-flip decoder for a fixed quasi-cyclic code of 9,216 bits
+that carries 8,192 data bits. The controller carries four instances. Each is a
+flat hard macro in ASAP7 with ten SRAM macros and about 50,000 placed cells,
+clocked at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+You load a hard-read codeword as 72 beats of 128 bits, the decoder corrects it
+in place, and you read back 64 data beats and one status beat. Thresholds and
+limits are set, and status counters read, through a 32-bit register port on
+the controller's fabric clock. The ports, the register map and the rules at
+every boundary are given in the interface description. This document gives
+the code, the decoding algorithm that the reference model implements, the
+pipeline, the memories, the clocks and resets, and the floorplan.
+
+Code
+----
+
+The code is quasi-cyclic with 72 block columns, 8 block rows and circulants
+of 128 bits. Every block column has four circulants, in four different block
+rows, so the parity-check matrix H has 1,024 rows and 9,216 columns.
+
+Codeword bit ``b = 128 j + i`` is bit ``i`` of block column ``j``. If block
+column ``j`` has a circulant in block row ``r`` with shift ``s``, bit ``b`` is
+checked by check ``128 r + ((i + s) mod 128)``. Block columns 0 to 63 carry
+the data bits and block columns 64 to 71 the parity bits.
+
+.. include:: code_table.rst
+
+Encoding
+~~~~~~~~
+
+Every column of H has even weight, so the 1,024 checks sum to zero and H has
+rank 1,023 at most. The parity part (block columns 64 to 71) is chosen with
+the same rank as H, so every data word has exactly two parity words that
+complete it. The encoder takes the one in which parity bit ``f`` (given with
+the table) is zero. You solve ``Hp p = Hd d`` over GF(2) by elimination, where
+``Hd`` and ``Hp`` are the data and parity columns of H. The reference model
+does this once per run and checks its encoder against the known-answer
+vectors in ``tests/cases/encode_vectors.txt``.
+
+Decoding algorithm
+------------------
+
+This section is normative. The reference model implements it as written,
+and the RTL matches the model in every output bit and status counter.
+
+State
+~~~~~
+
+For each codeword the decoder holds:
+
+* the channel bits ``y[b]``, written at load and never changed,
+* the decisions ``x[b]``,
+* the syndrome ``s = H x`` (1,024 bits) and its weight ``w``, the number of
+  ones in ``s``,
+* an oscillation counter ``osc[b]`` of two bits for every bit, which counts
+  the flips of that bit and saturates at 3,
+* the iteration count ``n`` and the restore count ``m``,
+* a checkpoint: decisions, syndrome and weight ``w_ck``,
+* the phase (search or trial), the trial index ``t``, the three suspects,
+  the best weight and the stall count.
+
+Configuration
+~~~~~~~~~~~~~
+
+When the first beat of a codeword is accepted, the decoder copies the
+registers FLIP_THRESHOLD (``T``), MAX_ITERATIONS (``N_max``), MAX_RESTARTS
+and STALL_WINDOW (``W``) into a working set that holds for the whole
+codeword. The number of trials allowed is ``R = min(MAX_RESTARTS, 8)``.
+``W = 0`` turns stall detection off.
+
+Load
+~~~~
+
+The decoder sets ``x = y``, clears every ``osc[b]``, computes ``s = H y``
+and sets ``n = 0``, ``m = 0`` and the phase to search. It then evaluates the
+first iteration boundary.
+
+Iteration
+~~~~~~~~~
+
+An iteration visits block columns 0 to 71 in order. The flips of column
+``j`` reach the syndrome after a delay of ``D`` columns: column ``j`` sees the
+flips of every column up to ``j - D`` of the same iteration, and all flips of
+earlier iterations. The RTL has ``D = 5``. The model takes ``D`` as a
+parameter and is run with the RTL's value.
+
+For every bit ``b`` of column ``j`` the decoder forms the energy
+
+``e = u + (x[b] xor y[b])``
+
+where ``u`` (0 to 4) is the number of the bit's four checks that are 1 in the
+syndrome seen by column ``j``. The flip ``f`` of the bit is
+
+* ``e >= T`` for a bit that is not pinned,
+* the pattern bit of the bit in the first iteration of a trial, for a pinned
+  bit,
+* 0 for a pinned bit in later iterations of the trial.
+
+Every flipped bit toggles ``x[b]``, increments ``osc[b]`` unless it is
+already 3, and toggles its four checks ``D`` columns later. At the end of the
+iteration all pending flips are applied, ``n`` is incremented, and the
+decoder evaluates the next boundary.
+
+Iteration boundary
+~~~~~~~~~~~~~~~~~~
+
+At each boundary, with ``w`` the weight of the syndrome after all flips, the
+decoder takes the first of these steps that applies.
+
+1. ``w = 0``: the codeword is corrected. Decoding ends with result 0.
+2. ``n = N_max``: decoding ends with result 1 (iteration limit).
+3. Search phase, and ``n = 0`` or ``w`` is below the best weight: the best
+   weight becomes ``w``, the stall count is cleared and a checkpoint of
+   ``x``, ``s`` and ``w`` is taken. The next iteration starts.
+4. Trial phase, and ``w`` is below the trial's best weight: the trial's best
+   weight becomes ``w`` and the stall count is cleared. The next iteration
+   starts.
+5. Otherwise the stall count is incremented. If ``W`` is not 0 and the stall
+   count has reached ``W``, the decoder has stalled (below). If not, the next
+   iteration starts.
+
+On a stall in the search phase with ``R = 0``, decoding ends with result 2
+(stalled). With ``R > 0`` the decoder selects the suspects and starts trial 0.
+On a stall in trial ``t``, decoding ends with result 2 if ``t + 1 = R``, and
+otherwise trial ``t + 1`` starts.
+
+Suspects
+~~~~~~~~
+
+The suspects are the three bits with the highest oscillation counts, ties
+going to the lowest bit index, taken from the counters as they stand at the
+stall that ends the search phase. Suspect 0 is the first in that order. A
+bit with a count of zero can be a suspect. The suspects are held for every
+trial of the codeword, although the counters keep counting.
+
+Trials
+~~~~~~
+
+A trial restores the checkpoint (``x`` and ``s``), increments ``m``, clears
+the stall count and sets the trial's best weight to ``w_ck``. The three
+suspects are pinned for the whole trial. Trial ``t`` (0 to 7) gives suspect
+``k`` the pattern bit ``k`` of ``t``, so trial 0 keeps all three suspects at
+their checkpoint values and trial 1 flips suspect 0 alone. A pattern bit of 1
+forces the flip of its suspect in the first iteration of the trial, whatever
+its energy. Pinned bits never flip after that. Oscillation counters are not
+part of the checkpoint and count forced flips too.
+
+Iterations of every phase count towards ``N_max``. A restore is not an
+iteration.
+
+Result
+~~~~~~
+
+When decoding ends, the output frame carries the decisions ``x`` of the data
+bits as they stand, whatever the result, and a status beat with the result,
+``n``, ``m``, the final weight ``w`` and the number of data bits in which
+``x`` differs from ``y``.
+
+Pipeline
+--------
+
+The decoder processes one block column per cycle with 128 lanes. A column
+issued in cycle ``t`` passes these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - I
+     - t
+     - code table lookup, SRAM read addresses
+   * - R
+     - t+1
+     - four 8:1 row selects from the syndrome register file, SRAM read data registered
+   * - P
+     - t+2
+     - four read rotations by the circulant shifts
+   * - F
+     - t+3
+     - flip decision in every lane, decisions and counters written to SRAM
+   * - Q
+     - t+4
+     - four inverse rotations of the flip vector
+   * - W
+     - t+5
+     - XOR into the four syndrome rows at the edge that ends t+5
+
+A column reads the syndrome register file in stage R, and a row written by
+the edge that ends cycle ``t + 5`` is first read by the column issued in
+cycle ``t + 5``. The flips of column ``j`` are therefore first seen by column
+``j + 5``, and ``D = 5``. The latency from issue to syndrome update, counted
+from the issue cycle to the cycle whose closing edge writes the rows, both
+included, is 6 cycles against the limit of 7. One stage is held in reserve,
+to split a rotator if placed timing needs it (``D`` then becomes 6).
+
+The four circulants of a column lie in four different block rows, so the
+four writes of a cycle never meet on a row. A row that is read and written in
+the same cycle returns its old value.
+
+At the end of an iteration the last write lands at the edge that ends cycle
+``t0 + 76`` (the iteration's first issue being in cycle ``t0``). The syndrome
+weight and zero detect take two more cycles (``C = 2``), and the next
+iteration's first column is issued in cycle ``t0 + 79``. An iteration
+therefore takes 79 cycles, which is the specification's goal for 128 lanes.
+
+A restore copies the syndrome shadow back in one cycle and the 72 checkpoint
+decision words back in 72 cycles plus the SRAM pipeline. During the first
+restore of a codeword the oscillation counters are read in the same 72
+cycles and the suspects are selected.
+
+The load unit feeds stage Q: each input beat is treated as the flip vector of
+its column, rotated by the column's four shifts and XORed into a register
+file cleared at the start of the codeword, so ``s = H y`` is built by the
+same write path. A codeword is loaded, decoded and unloaded before the next
+one is accepted.
+
+Checkpoint
+----------
+
+A checkpoint is taken at an iteration boundary of the search phase. The
+syndrome is saved into the 1,024-bit shadow in one cycle. The decisions are
+copied into the checkpoint SRAMs during the following iteration, as stage R
+reads each column's decisions before any of them change.
+
+A checkpoint copy always ends before the next boundary, because the last
+column's stage R comes before it, and a new checkpoint or a stall is only
+decided at a boundary. A stall or a restore therefore never falls inside a
+copy. Step 3 of the boundary is never followed by the end of decoding before
+the next iteration, so every checkpoint that a trial restores is complete. A
+reset during a copy aborts the codeword, and the checkpoint is not used
+again.
+
+Memories
+--------
+
+All ten SRAMs have 128 words of 64 bits and are addressed by block column
+(words 0 to 71). Two or four macros side by side give the 128 or 256 bits of
+a column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Written
+     - Read
+   * - Channel bits
+     - fakeram7_128x64 (single port)
+     - 2
+     - load
+     - stage R, unload
+   * - Checkpoint decisions
+     - fakeram7_128x64 (single port)
+     - 2
+     - in the iteration after a checkpoint
+     - restore
+   * - Working decisions
+     - fakeregfile_128x64 (1R1W)
+     - 2
+     - load, stage F, restore
+     - stage R, unload
+   * - Oscillation counters
+     - fakeregfile_128x64 (1R1W)
+     - 4
+     - load (zero), stage F
+     - stage R, suspect scan
+
+The kit ships no usable simulation model for either macro, so the project
+has its own models, with the Liberty pin names, behind the wrappers
+``bfd_sram_sp`` and ``bfd_sram_2p``. Both macros have a typical timing view
+only, so timing derates them by 10% and every figure that rests on them is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty (hold, setup)
+   * - core_clk
+     - 941 ps
+     - 10 ns
+     - 8 ps, 28 ps (shift 8 ps, 120 ps)
+   * - fab_clk
+     - 4.0 ns
+     - 10 ns
+     - 8 ps, 120 ps
+
+The clocks are asynchronous. The register port crosses between them by a
+four-phase request and acknowledge, each synchronized by two flip-flops, with
+the address, write data and read data held stable by the protocol. The
+status interrupt crosses as a level through a two-flop synchronizer.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer with asynchronous clear. Every other flip-flop of the domain is
+reset synchronously from the synchronizer's output, because ASAP7's scan
+flip-flops have no asynchronous reset. A synchronous reset acts only at the
+next edge, so cw_ready, dec_valid and reg_ack are also gated by their
+domain's reset pin. No transfer completes on an edge at which its reset pin
+is low. The effects of each reset alone and their minimum lengths are given
+in the interface description.
+
+The block has two modes. In functional mode scan_en and test_mode are 0. In
+scan shift mode both are 1 and both clocks run at 100 MHz. Every flip-flop
+but the reset synchronizers is a scan flip-flop, stitched into 16 chains of
+about 400 flip-flops at most, and no chain mixes clocks. Clock gates are
+integrated clock-gating cells behind the wrapper ``bfd_clock_gate``, whose
+test enable is held by test_mode.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Content
+   * - Top
+     - hotelier_bfd
+     - wiring, clock gates, synchronizers
+   * - Load unit
+     - bfd_load
+     - input stream, framing, channel and decision writes, initial syndrome
+   * - Column sequencer
+     - bfd_sched
+     - column issue, iteration count, drain, datapath mode
+   * - Code table
+     - bfd_code_rom
+     - four (block row, shift) pairs for each block column
+   * - Syndrome register file
+     - bfd_synd_rf
+     - 8 rows of 128 flip-flops, four reads, four XOR writes, shadow
+   * - Circulant rotator
+     - bfd_rotator
+     - 128-bit logarithmic rotator, four for reads and four for writes
+   * - Flip lanes
+     - bfd_flip_lanes, bfd_lane
+     - flip rule, pins, decision and counter update
+   * - Syndrome weight
+     - bfd_synd_weight
+     - pipelined 1,024-bit population count and zero detect
+   * - Restart controller
+     - bfd_restart
+     - boundary decisions, checkpoint, stall, suspects, pin patterns
+   * - Unload unit
+     - bfd_unload
+     - 64 data beats and the status beat
+   * - Registers
+     - bfd_regs
+     - configuration and status counters (core_clk)
+   * - Register port
+     - bfd_reg_port
+     - fab_clk front end and the handshake synchronizers
+   * - Wrappers
+     - bfd_sync, bfd_reset_sync, bfd_clock_gate, bfd_sram_sp, bfd_sram_2p
+     - synchronizers, clock gate, SRAM macros
