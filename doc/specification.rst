@@ -33,14 +33,11 @@ the data bits and block columns 64 to 71 the parity bits.
 Encoding
 ~~~~~~~~
 
-Every column of H has even weight, so the 1,024 checks sum to zero and H has
-rank 1,023 at most. The parity part (block columns 64 to 71) is chosen with
-the same rank as H, so every data word has exactly two parity words that
-complete it. The encoder takes the one in which parity bit ``f`` (given with
-the table) is zero. You solve ``Hp p = Hd d`` over GF(2) by elimination, where
-``Hd`` and ``Hp`` are the data and parity columns of H. The reference model
-does this once per run and checks its encoder against the known-answer
-vectors in ``tests/cases/encode_vectors.txt``.
+Test codewords are encoded from random data in the 64 data block columns, as
+the table's notes above describe, with parity bit 0 (codeword bit 8192) held
+at 0. The reference model solves ``Hp p = Hd d`` by elimination once per run
+and checks its encoder against the known-answer vectors in
+``tests/cases/encode_vectors.txt``.
 
 Decoding algorithm
 ------------------
