@@ -1,0 +1,100 @@
+{
+  "top": "hotelier_bfd",
+  "files": [
+    "rtl/bfd_code_pkg.sv",
+    "rtl/bfd_pkg.sv",
+    "rtl/bfd_adder_tree.sv",
+    "rtl/bfd_clock_gate.sv",
+    "rtl/bfd_code_rom.sv",
+    "rtl/bfd_first_three.sv",
+    "rtl/bfd_flip_lanes.sv",
+    "rtl/bfd_lane.sv",
+    "rtl/bfd_load.sv",
+    "rtl/bfd_reg_port.sv",
+    "rtl/bfd_regs.sv",
+    "rtl/bfd_reset_sync.sv",
+    "rtl/bfd_restart.sv",
+    "rtl/bfd_rotator.sv",
+    "rtl/bfd_sched.sv",
+    "rtl/bfd_sram_2p.sv",
+    "rtl/bfd_sram_sp.sv",
+    "rtl/bfd_suspect_scan.sv",
+    "rtl/bfd_sync.sv",
+    "rtl/bfd_synd_rf.sv",
+    "rtl/bfd_synd_weight.sv",
+    "rtl/bfd_unload.sv",
+    "rtl/hotelier_bfd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bfd_tb",
+    "files": [
+      "tb/bfd_model_pkg.sv",
+      "tb/bfd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/code_table.txt",
+      "tests/cases/encode_vectors.txt"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=restarts +seed=2",
+      "+test=restarts +seed=3",
+      "+test=limits +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=framing +seed=6",
+      "+test=registers +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=fab_reset +seed=9",
+      "+test=reset_length +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/bfd_model_pkg.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": 79
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
