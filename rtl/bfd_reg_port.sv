@@ -122,7 +122,7 @@ module bfd_reg_port (
     core_running <= core_rst_n;
   end
 
-  // Acknowledge follows the request
+  // Raise the acknowledge with the access and drop it with the request
   // A core reset clears it while the request may still be high. The minimum
   // core reset outlasts the fab side's capture of the read data and the fall
   // of its request, so the access is made again only if the fab side never
@@ -130,8 +130,10 @@ module bfd_reg_port (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_ack <= 1'b0;
-    end else begin
-      core_ack <= core_request;
+    end else if (access_valid) begin
+      core_ack <= 1'b1;
+    end else if (!core_request) begin
+      core_ack <= 1'b0;
     end
   end
 
