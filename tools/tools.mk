@@ -1,0 +1,18 @@
+# Tool commands
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" $(SYNTH) $(SYNTH_SCRIPT)
+
+# Placement and routing
+PNR := laypnr
+PNR_RUN = $(PNR) -no_splash -exit -threads $(THREADS) $(1)
+
+# Simulation and equivalence
+SIM := poppy
+EQUIV := eqcheck
+
+# Pictures
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1)
