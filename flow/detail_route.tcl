@@ -1,0 +1,20 @@
+# Detailed route
+source flow/common.tcl
+open_stage 5_1_global_route {slow fast}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Route
+# Signals and clocks stay on M2 to M7, with the cells' pins on M1. M8 and M9 carry the supplies.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer \
+    -output_drc $build/5_2_detail_route_drc.rpt
+set violations [detailed_route_num_drvs]
+puts "Router violations: $violations"
+
+# Check antennas and wiring
+check_antennas
+check_wiring
+
+save_stage 5_2_detail_route

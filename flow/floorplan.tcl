@@ -1,0 +1,219 @@
+# Floorplan
+source flow/common.tcl
+
+# Read design
+read_physical_libraries
+read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design $top
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [top_block]
+
+# Size core from the scan netlist
+set cell_area 0.0
+set macro_area 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [instance_area $inst]}]
+    } else {
+        set cell_area [expr {$cell_area + [instance_area $inst]}]
+    }
+    if {[regexp "^$plain_flop\$" [$master getName]]} {
+        incr plain_flops
+    }
+}
+set scan_area [expr {$cell_area + $plain_flops * $scan_flop_area_gain}]
+set core_area [expr {($scan_area + $macro_area) / $utilization}]
+foreach library [[ord::get_db] getLibs] {
+    if {[$library findSite $site] ne "NULL"} {
+        set site_object [$library findSite $site]
+    }
+}
+set row_height [microns [$site_object getHeight]]
+set site_width [microns [$site_object getWidth]]
+set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+puts [format "Cells %.1f um2, %d flops to swap, %.1f um2 with scan; macros %.1f um2" \
+          $cell_area $plain_flops $scan_area $macro_area]
+puts [format "Core %.3f x %.3f um at %.1f%% utilization" $core_width $core_height \
+          [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make die and rows
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find macros by kind
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+foreach {kind rule} $macro_kinds {
+    lassign $rule master pattern
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    set macros($kind) [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+    puts "Macros $kind: [llength $macros($kind)]"
+}
+set ram [[lindex $macros(chan) 0] getMaster]
+set ram_width [microns [$ram getWidth]]
+set ram_height [microns [$ram getHeight]]
+set regfile [[lindex $macros(dec) 0] getMaster]
+set regfile_width [microns [$regfile getWidth]]
+set regfile_height [microns [$regfile getHeight]]
+
+# Place checkpoint SRAMs at the north-west corner
+# MY turns the pins, which the kit puts on the west edge, to face east. A row is left spare at
+# the top, since place_macro puts the pins on tracks and may move a macro up.
+set ckpt_bottom [expr {$core_top - $ram_height - $row_height}]
+set x $core_left
+foreach inst $macros(ckpt) {
+    place_macro -macro_name [$inst getName] -location [list $x $ckpt_bottom] -orientation MY
+    set x [expr {$x + $ram_width + $macro_channel}]
+}
+set ckpt_right [expr {$x - $macro_channel}]
+
+# Place channel SRAMs on the west edge, around the codeword pins
+set chan_low_top [expr {$core_bottom + $ram_height}]
+set chan_high_bottom [expr {$ckpt_bottom - 2 * $macro_halo - $ram_height}]
+place_macro -macro_name [[lindex $macros(chan) 0] getName] -location [list $core_left $core_bottom] -orientation MY
+place_macro -macro_name [[lindex $macros(chan) 1] getName] -location [list $core_left $chan_high_bottom] -orientation MY
+set west_column_right [expr {$core_left + $ram_width}]
+
+# Place working decision and oscillation SRAMs along the south edge
+# Pairs stand mirrored (MY, then R0) so that their pins face a shared channel opening north.
+set south_macros [lmap item $south_order { lindex $macros([lindex $item 0]) [lindex $item 1] }]
+set row_width [expr {6 * $regfile_width + 3 * $macro_channel}]
+set datapath_left [expr {$west_column_right + $macro_channel}]
+set x [expr {$datapath_left + ($core_right - $datapath_left - $row_width) / 2}]
+set x [expr {$site_width * round($x / $site_width)}]
+set south_left $x
+set channels {}
+foreach {left right} $south_macros {
+    place_macro -macro_name [$left getName] -location [list $x $core_bottom] -orientation MY
+    set x [expr {$x + $regfile_width + $macro_channel}]
+    lappend channels [list [expr {$x - $macro_channel}] $x $left $right]
+    place_macro -macro_name [$right getName] -location [list $x $core_bottom] -orientation R0
+    set x [expr {$x + $regfile_width}]
+}
+set south_right $x
+foreach kind [array names macros] {
+    foreach inst $macros($kind) {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+
+# Pin sides
+# The south pins share the two stretches beside the SRAM row. The west one takes the clock,
+# reset, test controls and the first half of the scan chains, and the east one the second half.
+set side_names {west left east right north top south bottom}
+set pin_ranges [dict create \
+    west [list [expr {$chan_low_top + $macro_halo}] [expr {$chan_high_bottom - $macro_halo}]] \
+    east [list $core_bottom $core_top] \
+    north [list [expr {$ckpt_right + $macro_halo}] $core_right] \
+    south [list [expr {$west_column_right + $macro_halo}] [expr {$south_left - $macro_halo}]] \
+    south_east [list [expr {$south_right + $macro_halo}] $core_right]]
+set pin_groups {}
+foreach {side patterns} $pin_sides {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set group $side
+                if {$side eq "south" && [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> kind chain] &&
+                    $chain >= $scan_chain_count / 2} {
+                    set group south_east
+                }
+                dict lappend pin_groups $group $name
+                break
+            }
+        }
+    }
+}
+dict for {group names} $pin_groups {
+    lassign [dict get $pin_ranges $group] low high
+    set edge [dict get $side_names [lindex [split $group _] 0]]
+    puts [format "Pins %s: %d from %.2f to %.2f" $group [llength $names] $low $high]
+    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+
+# Bands for the flip lanes, the suspect scan and the syndrome register file
+# Each band spans the datapath and takes its height from its own cells' area at the region
+# density, counted with the scan flops that replace the plain ones. From south to north they
+# hold the lanes, the suspect scan and the register file. The scan reads the counters of every
+# lane: in a corner beside the SRAM row, or left free to spread into the SRAM channels, it drew
+# those hundreds of wires into one spot that routing could not clear. On a band of its own
+# they reach it over the whole width of the lanes.
+proc region_cells_area {pattern} {
+    global plain_flop scan_flop_area_gain
+    set area 0.0
+    foreach inst [instances_matching $pattern] {
+        set area [expr {$area + [instance_area $inst]}]
+        if {[regexp "^$plain_flop\$" [[$inst getMaster] getName]]} {
+            set area [expr {$area + $scan_flop_area_gain}]
+        }
+    }
+    return $area
+}
+proc make_region {name pattern left bottom right top} {
+    set block [top_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [instances_matching $pattern] {
+        $group addInst $inst
+        incr count
+    }
+    puts [format "Region %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name $count $left $bottom $right $top]
+}
+set region_left $datapath_left
+set region_right [expr {$core_right - $macro_channel}]
+set region_width [expr {$region_right - $region_left}]
+set band_bottom [expr {$core_bottom + $regfile_height + $lanes_gap}]
+foreach {name pattern} [list lanes $region_lanes suspect_scan $region_suspect_scan register_file $region_register_file] {
+    set height [expr {[region_cells_area $pattern] / $region_density / $region_width}]
+    set band_top [expr {$row_height * round(($band_bottom + $height) / $row_height)}]
+    make_region $name $pattern $region_left $band_bottom $region_right $band_top
+    set band_bottom $band_top
+}
+
+# Keep other logic out of the SRAM channels
+# Each channel carries the pins of two SRAMs, which leave it through its mouth. Its rows are kept
+# for the few gates that synthesis left in the SRAMs' own modules, the tie cells of the write
+# masks and buffers.
+set channel_top [expr {$core_bottom + $regfile_height}]
+foreach channel $channels {
+    lassign $channel channel_left channel_right left right
+    set names [lmap inst [list $left $right] { regsub {[./]u_macro$} [$inst getName] {} }]
+    make_region "channel_[join $names _]" "^([join $names |])\[./\]_" $channel_left $core_bottom $channel_right $channel_top
+}
+
+# Insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $tap_halo -halo_width_y $tap_halo
+
+# Power grid
+source flow/power_grid.tcl
+
+# Save
+set_routing_layers -signal $signal_layers -clock $clock_layers
+report_design_area
+save_stage 2_1_floorplan
