@@ -18,7 +18,9 @@ $(CI_EQUIV)/in/netlist.v: $(CI_NETLIST).no_scan_out.v
 	cp $< $@
 
 # Job and proof
-# The job takes the kit's libraries and the synthesis stages of the flow as hints.
+# The job takes the kit's libraries and the synthesis stages of the flow as hints. Only exit
+# status 0 passes. The proof was seen to fail with exit status 1 (NOT-EQUIVALENT, after about
+# 7 minutes) on a copy of the netlist with one XOR2x1 cell turned into an XNOR2x1.
 $(CI_EQUIV)/equiv.log: $(CI_EQUIV)/in/ref.v $(CI_EQUIV)/in/netlist.v tools/eqcheck_job.yaml $(FLOW_BUILD)/1_synth.v
 	@test -d $(FLOW_BUILD)/synth/stages || { echo "FAIL: no synthesis stages in $(FLOW_BUILD)/synth"; false; }
 	@cp tools/eqcheck_job.yaml $(CI_EQUIV)/job.yaml
