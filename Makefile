@@ -1,7 +1,7 @@
 # Hotelier-BFD build
 
 include tools/tools.mk
--include checks/checks.mk
+include checks/checks.mk
 
 TOP := hotelier_bfd
 THREADS := 8
