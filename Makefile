@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include checks/checks.mk
+include tools/bench.mk
 
 TOP := hotelier_bfd
 THREADS := 8
@@ -13,15 +14,22 @@ export FLOW_NETLIST := $(B)/1_synth.v
 
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+CORNERS := slow typical fast
+V := $(B)/views
+VIEWS := $(V)/$(TOP).gds $(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP).sdc \
+	$(foreach corner,$(CORNERS),$(V)/$(TOP)_$(corner).lib $(V)/$(TOP)_$(corner).spef)
 
-.PHONY: synth floorplan place cts groute route ci-flow clean FORCE
+.PHONY: synth floorplan place cts groute route final views signoff-files ci-flow clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_2_scan_swap.odb
 place: $(B)/3_3_detail_place.odb
 cts: $(B)/4_1_cts.odb
 groute: $(B)/5_1_global_route.odb $(B)/layout.png
-route: $(B)/5_3_fill.odb
+route: $(B)/5_3_fill.odb $(B)/5_3_fill.gds
+final: $(B)/6_final.odb $(B)/6_final.gds $(foreach corner,$(CORNERS),$(B)/6_final.$(corner).spef) $(B)/final.png
+views: $(VIEWS)
+signoff-files: $(B)/1_synth.v $(B)/6_final.def $(B)/6_final.gds
 ci-flow: $(B)/ci_checks_func.log $(B)/ci_checks_shift.log $(B)/floorplan_check.log
 
 # A stage runs again only when the content of its inputs changes. Each keeps the hash of its
@@ -54,7 +62,7 @@ $(B)/$(1).inputs: $(3) flow/$(2).tcl $(COMMON) constraints/func.sdc $(4) FORCE
 $(B)/$(1).odb: $(B)/$(1).inputs
 	@echo "Stage $(1)"
 	$$(call PNR_RUN,flow/$(2).tcl) > $(B)/$(1).log 2>&1 || (tail -20 $(B)/$(1).log; false)
-	@grep -A3 -E '^(Setup|Hold|Utilization|Threshold|Scan|Chain|Swapped|Core|Pins|Region|Macros|Router|Took)' $(B)/$(1).log || true
+	@grep -A3 -E '^(Setup|Hold|Utilization|Threshold|Scan|Chain|Swapped|Core|Pins|Region|Macros|Router|Took|Cells)' $(B)/$(1).log || true
 endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,$(B)/1_synth.v,flow/power_grid.tcl))
@@ -67,11 +75,81 @@ $(eval $(call stage,5_1_global_route,global_route,$(B)/4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,detail_route,$(B)/5_1_global_route.odb))
 $(eval $(call stage,5_3_fill,fill,$(B)/5_2_detail_route.odb))
 
+# The ECO's first round reads the shift constraints with scan enable left free, the second the
+# functional ones.
+$(B)/shift_eco.sdc: constraints/shift.sdc
+	@mkdir -p $(@D)
+	grep -v 'set_case_analysis .*scan_en' $< > $@
+
+$(B)/6_1_eco.inputs: $(B)/5_3_fill.odb flow/eco_shift.tcl $(COMMON) $(B)/shift_eco.sdc FORCE
+	$(inputs_hash)
+
+$(B)/6_1_eco.odb: $(B)/6_1_eco.inputs
+	@echo "Stage 6_1_eco"
+	SHIFT_SDC=$(B)/shift_eco.sdc $(call PNR_RUN,flow/eco_shift.tcl) > $(B)/6_1_eco.log 2>&1 \
+	    || (tail -20 $(B)/6_1_eco.log; false)
+	@grep -A3 -E '^(Router|Cells)' $(B)/6_1_eco.log || true
+
+$(eval $(call stage,6_final,eco,$(B)/6_1_eco.odb))
+
+# Layout streams
+# KLayout reads a run-time copy of the platform's technology, and the LEFs by their full paths.
+setting = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | tclsh)
+GDS_LEFS = $(call setting,$$tech_lef $$cell_lefs $$macro_lefs)
+CELL_GDS = $(call setting,$$cell_gds)
+GDS_ALLOW_EMPTY = $(call setting,$$gds_allow_empty)
+
+$(B)/gds/asap7.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	cp $< $(<D)/asap7.lyp $(@D)/
+
+$(B)/%.def: $(B)/%.odb
+	@test -f $@
+
+$(B)/%.gds: $(B)/%.def $(B)/gds/asap7.lyt flow/merge_gds.py
+	$(GDS_MERGE) -rd def_file=$< -rd lyt=$(B)/gds/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(CELL_GDS)" \
+	    -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd output=$@ -r flow/merge_gds.py > $(B)/$*.gds.log 2>&1 \
+	    || (tail -5 $(B)/$*.gds.log; rm -f $@; false)
+	@tail -1 $(B)/$*.gds.log
+
+# Timing, parasitics and clock trees of the final layout, one corner a session
+$(B)/6_final.%.spef: $(B)/6_final.odb flow/final_report.tcl flow/clock_report.tcl $(COMMON) constraints/func.sdc
+	REPORT_STAGE=6_final REPORT_CORNER=$* $(call PNR_RUN,flow/final_report.tcl) > $(B)/6_final_$*.log 2>&1 \
+	    || (tail -20 $(B)/6_final_$*.log; false)
+	@grep -A4 -E '^(Setup|Hold|Clock)' $(B)/6_final_$*.log | grep -v '^--' || true
+
+# Views for the integration of the block
+$(V)/$(TOP).gds: $(B)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(V)/$(TOP)_%.spef: $(B)/6_final.%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP).sdc &: $(B)/6_final.odb flow/views.tcl $(COMMON) constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEWS=$(V) $(call PNR_RUN,flow/views.tcl) > $(B)/views.log 2>&1 || (tail -20 $(B)/views.log; false)
+
+# The timing models come from constraints without the set_driving_cell lines.
+$(B)/func_models.sdc: constraints/func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(V)/$(TOP)_%.lib: $(B)/6_final.%.spef $(B)/func_models.sdc flow/timing_model.tcl $(COMMON)
+	@mkdir -p $(@D)
+	MODEL_CORNER=$* MODEL_SDC=$(B)/func_models.sdc MODEL_LIB=$@ $(call PNR_RUN,flow/timing_model.tcl) \
+	    > $(B)/model_$*.log 2>&1 || (tail -20 $(B)/model_$*.log; false)
+
 # Pictures of the global route
 $(B)/layout.png: $(B)/5_1_global_route.odb flow/picture.tcl
 	PICTURE_DEF=$(abspath $(B)/5_1_global_route.def) PICTURE_PNG=$(abspath $@) \
 	PICTURE_MARKERS=$(abspath $(B)/congestion.rpt) PICTURE_CONGESTION_PNG=$(abspath $(B)/congestion.png) \
 	$(call VIEWER_RUN,flow/picture.tcl) > $(B)/picture.log 2>&1
+
+# Picture of the final layout
+$(B)/final.png: $(B)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	$(call VIEWER_RUN,flow/picture.tcl) > $(B)/final_picture.log 2>&1
 
 # Checks on the placed and stitched design
 $(B)/ci_checks_%.log: $(B)/3_2_scan_stitch.odb flow/ci_checks.tcl $(COMMON) constraints/%.sdc

@@ -73,7 +73,9 @@
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
       "+test=fab_reset +seed=9",
-      "+test=reset_length +seed=10"
+      "+test=reset_length +seed=10",
+      "+test=suspects +seed=11",
+      "+test=suspect_lanes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

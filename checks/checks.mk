@@ -67,7 +67,7 @@ $(CI_NETLIST).v $(CI_NETLIST).no_scan_out.v &: $(CI_LAYOUT).odb checks/write_net
 $(CI_NETLIST).v $(CI_NETLIST).no_scan_out.v: private THREADS := $(CI_THREADS)
 
 # Own checks
-ci-own-checks: ci-slvt ci-utilization ci-latency ci-scan
+ci-own-checks: ci-slvt ci-utilization ci-latency ci-scan xcheck
 
 # SLVT share of the stitched layout
 ci-slvt: $(CI_LAYOUT).odb
