@@ -27,3 +27,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.fab_request", "u_reg_port.core_ack", "u_regs.irq"]
+reason = "the register port's request and acknowledge levels and the interrupt level, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
+reason = "held from before the request rises until the acknowledge falls, and used only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_rdata"]
+reason = "loaded with the access before the acknowledge rises, and captured only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously and released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+reason = "asserted asynchronously and released through the fab_clk reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[3*]"]
+reason = "no register has a writable field above bit 7, so the upper write data bits are ignored as the register map states"
