@@ -13,6 +13,9 @@ PNR_RUN = $(PNR) -no_splash -exit -threads $(THREADS) $(1)
 SIM := poppy
 EQUIV := eqcheck
 
+# Layout streams
+GDS_MERGE := klayout -zz
+
 # Pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1)
