@@ -112,7 +112,7 @@ $(B)/%.gds: $(B)/%.def $(B)/gds/asap7.lyt flow/merge_gds.py
 	    || (tail -5 $(B)/$*.gds.log; rm -f $@; false)
 	@tail -1 $(B)/$*.gds.log
 
-# Timing, parasitics and clock trees of the final layout, one corner a session
+# Timing, parasitics and clock trees of the final layout, one corner a run
 $(B)/6_final.%.spef: $(B)/6_final.odb flow/final_report.tcl flow/clock_report.tcl $(COMMON) constraints/func.sdc
 	REPORT_STAGE=6_final REPORT_CORNER=$* $(call PNR_RUN,flow/final_report.tcl) > $(B)/6_final_$*.log 2>&1 \
 	    || (tail -20 $(B)/6_final_$*.log; false)

@@ -39,6 +39,17 @@ proc open_stage {name {corners slow}} {
 
 proc save_stage {name} {
     global build
+    set counts {cells 0 physical 0}
+    foreach inst [[top_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]] ||
+            [string match FILLER* [$master getName]]} {
+            dict incr counts physical
+        } else {
+            dict incr counts cells
+        }
+    }
+    puts "Cells at $name: [dict get $counts cells], and [dict get $counts physical] taps and fillers"
     puts "Saving $name"
     write_db $build/$name.odb
     write_def $build/$name.def

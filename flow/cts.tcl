@@ -6,8 +6,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Take the SRAM clock pins off the clock nets
-# The tree builder gives blocks a tree of their own, which it balances poorly against the
-# registers and which needs many hold buffers. The pins are hung on the register tree afterwards.
+# The tree builder would give the SRAMs a tree of their own, balanced apart from the registers.
+# Each SRAM gets a buffer on the register tree instead, once the tree stands.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -24,7 +24,7 @@ puts "Took [llength $sram_clock_pins] SRAM clock pins off their clock nets"
 
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
 # Follow a net back through buffers to the port that drives it, or give nothing for a net
 # behind a clock gate or any other gate.
@@ -47,8 +47,11 @@ proc buffered_port {net} {
     return ""
 }
 
-# Hang each SRAM clock pin on the nearest leaf buffer of its own clock
-# A leaf buffer drives register clock pins and reaches the port through buffers alone.
+# Give each SRAM a clock buffer beside the nearest leaf buffer of its own clock
+# The new buffer hangs on the same net as the leaf buffer, so that the SRAM is clocked about when
+# the registers are. A leaf buffer drives register clock pins and reaches the port through buffers
+# alone. An SRAM clock pin loads 25 fF, and two of them on a leaf slowed its edges at the
+# registers to 100 ps.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -64,16 +67,18 @@ foreach inst [$block getInsts] {
             incr clocks_flops
         }
     }
-    if {!$clocks_flops} {
-        continue
-    }
     set port [buffered_port $net]
-    if {$port ne ""} {
-        dict lappend leaves $port [list {*}[$inst getLocation] $net]
+    if {$clocks_flops && $port ne ""} {
+        dict lappend leaves $port $inst
     }
 }
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set srams {}
 foreach item $sram_clock_pins {
-    lassign $item iterm old_net
+    dict lappend srams [[lindex $item 0] getInst] $item
+}
+dict for {sram items} $srams {
+    lassign [lindex $items 0] iterm old_net
     set port [buffered_port $old_net]
     if {$port eq ""} {
         foreach bterm [$old_net getBTerms] {
@@ -84,16 +89,26 @@ foreach item $sram_clock_pins {
     set best ""
     set best_distance 1e18
     foreach leaf [dict get $leaves $port] {
-        lassign $leaf leaf_x leaf_y net
+        lassign [$leaf getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $net
+            set best $leaf
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-              [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+    set name "[regsub {[./]u_macro$} [$sram getName] {}]_clock"
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "${name}_buffer"]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach item $items {
+        [lindex $item 0] connect $net
+    }
+    set outward [expr {[[$sram getBBox] xMin] >= $x ? -1 : 1}]
+    $buffer setLocation [expr {$x + $outward * [dbu $macro_halo] - ($outward < 0 ? [$sram_buffer_master getWidth] : 0)}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked by %s beside %s, %.1f um from the SRAM" [$sram getName] [$buffer getName] \
+              [$best getName] [microns $best_distance]]
 }
 
 # Time the ports against the tree

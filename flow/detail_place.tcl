@@ -4,8 +4,16 @@ open_stage 3_2_scan_stitch {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer the ports
-# Each port that switches gets a buffer of its own, which sign-off asks for.
+# Each port that switches gets a buffer of its own, which sign-off asks for. The nets between
+# ports and buffers are then left alone: logic that timing repair rebuilt once joined a port
+# straight to a gate and dropped its buffer.
 buffer_ports
+foreach bterm [[top_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
 
 # Repair electrical limits and setup
 estimate_parasitics -placement

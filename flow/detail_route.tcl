@@ -9,9 +9,8 @@ read_sdc $func_sdc
 # Signals and clocks stay on M2 to M7, with the cells' pins on M1. M8 and M9 carry the supplies.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer \
-    -output_drc $build/5_2_detail_route_drc.rpt
-set violations [detailed_route_num_drvs]
-puts "Router violations: $violations"
+    -droute_time_limit $route_time_limit -output_drc $build/5_2_detail_route_drc.rpt
+puts "Router violations: [detailed_route_num_drvs]"
 
 # Check antennas and wiring
 check_antennas

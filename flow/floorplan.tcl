@@ -95,18 +95,47 @@ place_macro -macro_name [[lindex $macros(chan) 1] getName] -location [list $core
 set west_column_right [expr {$core_left + $ram_width}]
 
 # Place working decision and oscillation SRAMs along the south edge
-# Pairs stand mirrored (MY, then R0) so that their pins face a shared channel opening north.
+# Pairs stand mirrored (MY, then R0) so that their pins face a shared channel opening north. The
+# row starts beside the channel SRAMs and ends where a row centred on the datapath would, and the
+# width left over opens a gap after the oscillation SRAMs. With that width split between the two
+# ends, the suspect scan and the write rotators filled the west end, and their wires to the lanes
+# crossed the first SRAM and the west end of the lanes.
 set south_macros [lmap item $south_order { lindex $macros([lindex $item 0]) [lindex $item 1] }]
 set row_width [expr {6 * $regfile_width + 3 * $macro_channel}]
 set datapath_left [expr {$west_column_right + $macro_channel}]
-set x [expr {$datapath_left + ($core_right - $datapath_left - $row_width) / 2}]
-set x [expr {$site_width * round($x / $site_width)}]
-set south_left $x
+set x [expr {$site_width * round(($west_column_right + $macro_halo) / $site_width)}]
+set south_gap [expr {($core_right + $datapath_left + $row_width) / 2 - $x - $row_width}]
+
+# Each SRAM of the row moves by less than half a track, so that an M5 track passes just outside its
+# pins on the channel side. Over the pins, that track drew vias whose M4 ends came too close to the
+# SRAM's own supply stripes, and routing could not clear them.
+set track_xs [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer_vertical]] getGridX]
+proc pin_access_shift {pin_edge outward} {
+    global track_xs pin_access_gap
+    set target [dbu [expr {$pin_edge + $outward * $pin_access_gap}]]
+    set best [lindex $track_xs 0]
+    foreach track $track_xs {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    microns [expr {$best - $target}]
+}
 set channels {}
+set pair 0
 foreach {left right} $south_macros {
+    if {$pair == $south_gap_after} {
+        set gap_left $x
+        set x [expr {$x + $south_gap}]
+        set gap_right $x
+    }
+    incr pair
+    set x [expr {$x + [pin_access_shift [expr {$x + $regfile_width}] 1]}]
     place_macro -macro_name [$left getName] -location [list $x $core_bottom] -orientation MY
-    set x [expr {$x + $regfile_width + $macro_channel}]
-    lappend channels [list [expr {$x - $macro_channel}] $x $left $right]
+    set channel_left [expr {$x + $regfile_width}]
+    set x [expr {$channel_left + $macro_channel}]
+    set x [expr {$x + [pin_access_shift $x -1]}]
+    lappend channels [list $channel_left $x]
     place_macro -macro_name [$right getName] -location [list $x $core_bottom] -orientation R0
     set x [expr {$x + $regfile_width}]
 }
@@ -117,16 +146,16 @@ foreach kind [array names macros] {
     }
 }
 
-
 # Pin sides
-# The south pins share the two stretches beside the SRAM row. The west one takes the clock,
-# reset, test controls and the first half of the scan chains, and the east one the second half.
+# The south pins share the gap in the SRAM row and the stretch east of the row. The gap takes the
+# clock, reset, test controls and the first half of the scan chains, and the east stretch the
+# second half.
 set side_names {west left east right north top south bottom}
 set pin_ranges [dict create \
     west [list [expr {$chan_low_top + $macro_halo}] [expr {$chan_high_bottom - $macro_halo}]] \
     east [list $core_bottom $core_top] \
     north [list [expr {$ckpt_right + $macro_halo}] $core_right] \
-    south [list [expr {$west_column_right + $macro_halo}] [expr {$south_left - $macro_halo}]] \
+    south [list [expr {$gap_left + $macro_halo}] [expr {$gap_right - $macro_halo}]] \
     south_east [list [expr {$south_right + $macro_halo}] $core_right]]
 set pin_groups {}
 foreach {side patterns} $pin_sides {
@@ -153,13 +182,10 @@ dict for {group names} $pin_groups {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
 
-# Bands for the flip lanes, the suspect scan and the syndrome register file
+# Regions for the flip lanes and the syndrome register file
 # Each band spans the datapath and takes its height from its own cells' area at the region
-# density, counted with the scan flops that replace the plain ones. From south to north they
-# hold the lanes, the suspect scan and the register file. The scan reads the counters of every
-# lane: in a corner beside the SRAM row, or left free to spread into the SRAM channels, it drew
-# those hundreds of wires into one spot that routing could not clear. On a band of its own
-# they reach it over the whole width of the lanes.
+# density, counted with the scan flops that replace the plain ones. The register file's band lies
+# on top of the lanes' band.
 proc region_cells_area {pattern} {
     global plain_flop scan_flop_area_gain
     set area 0.0
@@ -187,23 +213,22 @@ proc make_region {name pattern left bottom right top} {
 set region_left $datapath_left
 set region_right [expr {$core_right - $macro_channel}]
 set region_width [expr {$region_right - $region_left}]
-set band_bottom [expr {$core_bottom + $regfile_height + $lanes_gap}]
-foreach {name pattern} [list lanes $region_lanes suspect_scan $region_suspect_scan register_file $region_register_file] {
-    set height [expr {[region_cells_area $pattern] / $region_density / $region_width}]
-    set band_top [expr {$row_height * round(($band_bottom + $height) / $row_height)}]
-    make_region $name $pattern $region_left $band_bottom $region_right $band_top
-    set band_bottom $band_top
-}
 
-# Keep other logic out of the SRAM channels
-# Each channel carries the pins of two SRAMs, which leave it through its mouth. Its rows are kept
-# for the few gates that synthesis left in the SRAMs' own modules, the tie cells of the write
-# masks and buffers.
-set channel_top [expr {$core_bottom + $regfile_height}]
+set lanes_bottom [expr {$core_bottom + $regfile_height + $lanes_gap}]
+set lanes_height [expr {[region_cells_area $region_lanes] / $region_density / $region_width}]
+set lanes_top [expr {$row_height * round(($lanes_bottom + $lanes_height) / $row_height)}]
+set register_file_height [expr {[region_cells_area $region_register_file] / $region_density / $region_width}]
+set register_file_top [expr {$row_height * round(($lanes_top + $register_file_height) / $row_height)}]
+make_region lanes $region_lanes $region_left $lanes_bottom $region_right $lanes_top
+make_region register_file $region_register_file $region_left $lanes_top $region_right $register_file_top
+
+# Keep logic out of the SRAM channels
+# Each channel carries the pins of two SRAMs, which leave it through its mouth. Global placement
+# once spread the suspect scan into the channels, and its wires filled the mouths. A soft blockage
+# keeps global placement out and leaves the rows to the tie cells of the write masks and to buffers.
 foreach channel $channels {
-    lassign $channel channel_left channel_right left right
-    set names [lmap inst [list $left $right] { regsub {[./]u_macro$} [$inst getName] {} }]
-    make_region "channel_[join $names _]" "^([join $names |])\[./\]_" $channel_left $core_bottom $channel_right $channel_top
+    lassign $channel channel_left channel_right
+    create_blockage -region [list $channel_left $core_bottom $channel_right [expr {$core_bottom + $regfile_height}]] -soft
 }
 
 # Insert taps

@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $signal_layers $groute_adjustment
 global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
 
 # Repair timing on the global routes
-# The routes of the cells that repair moves or adds are updated at the end of the session.
+# The routes of the cells that repair moves or adds are updated when the incremental route closes.
 estimate_parasitics -global_routing
 report_group_slacks "Setup at the slow corner, global routes before repair" max slow
 report_group_slacks "Hold at the fast corner, global routes before repair" min fast

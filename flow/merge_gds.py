@@ -10,7 +10,7 @@ lef_files = lefs.split()
 cell_gds = gds.split()
 empty_allowed = re.compile(allow_empty)
 
-# Read the DEF with the platform's layer map and our LEFs
+# Read the DEF with the platform's layer map and the flow's LEFs
 # The LEFs are named in full, so that none is looked for beside the DEF.
 technology = pya.Technology()
 technology.load(layer_tech)
@@ -37,6 +37,8 @@ for path in cell_gds:
     print(f"Merged {path}")
 
 # Check that every placed cell has a layout
+# Seen to fail, with exit status 1, on the final layout with allow_empty set to match nothing:
+# "no layout for fakeram7_128x64, fakeregfile_128x64".
 missing = []
 for index in top.called_cells():
     cell = layout.cell(index)
@@ -50,7 +52,9 @@ if missing:
     sys.exit(1)
 
 # Write the top cell and what it calls
+# The file carries no time stamps, so that the same layout always gives the same bytes.
 save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(output, save)
 print(f"Wrote {output}")

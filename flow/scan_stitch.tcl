@@ -276,6 +276,23 @@ while {[llength $sinks] > $scan_enable_fanout} {
     set sinks $next
     incr level
 }
+
+# Drive the tree from one buffer beside the port
+# The port itself keeps a single load, and repair can buffer the net behind it, which the
+# port's own net, left alone from placement on, does not allow.
+set root_net [odb::dbNet_create $block scan_enable_root]
+set root [odb::dbInst_create $block $enable_master scan_enable_root_buffer]
+[$root findITerm Y] connect $root_net
+foreach item $sinks {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm A] connect $enable_net
+set box [[$block findBTerm $scan_enable_port] getBBox]
+set core [$block getCoreArea]
+place_near $root [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]
 global_connect
 
 save_stage 3_2_scan_stitch

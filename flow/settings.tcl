@@ -32,6 +32,7 @@ proc corner_libs {corner} {
 }
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
+set corner_names {slow SS typical TT fast FF}
 
 # Constraints
 set func_sdc constraints/func.sdc
@@ -40,6 +41,7 @@ set shift_sdc constraints/shift.sdc
 # Synthesis
 # Cells without a scan twin are barred, so that every plain flop can become SDFH later.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+# Share of SLVT cells that the layout may reach at most
 set slvt_share_max 0.28
 
 # Floorplan
@@ -55,12 +57,15 @@ set scan_flop_area_gain [expr {0.3645 - 0.2916}]
 # Macro placement, in um
 set macro_halo 2.0
 set macro_channel 12.0
+# Gap between an SRAM's pin edge and the M5 track beside it
+set pin_access_gap 0.006
 # The 1R1W SRAMs along the south edge, west to east, by kind and index. Each two form a pair.
-# The oscillation counter SRAMs stand in the west and middle, facing each other in pairs, and the
-# decision SRAMs in the east, next to the unload unit and the decoded output pins. The lanes are
-# not ordered by index across the die, so decision SRAMs at the two ends drew their data across
-# the whole row.
+# The oscillation counter SRAMs stand at the west end, and the decision SRAMs at the east end,
+# next to the unload unit and the decoded output pins, with the row's spare width between them
+# after the pairs counted by south_gap_after. The lanes are not ordered by index across the die,
+# so decision SRAMs at the two ends of the row drew their data across all of it.
 set south_order {{osc 0} {osc 1} {osc 2} {osc 3} {dec 0} {dec 1}}
+set south_gap_after 2
 set macro_kinds {
     chan {fakeram7_128x64 {^u_chan_mem([0-9]+)[./]u_macro$}}
     ckpt {fakeram7_128x64 {^u_ckpt_mem([0-9]+)[./]u_macro$}}
@@ -81,7 +86,6 @@ set pin_sides {
 # Regions
 set region_lanes {^u_lanes[./]}
 set region_register_file {^u_synd_rf[./]}
-set region_suspect_scan {^u_restart[./]u_scan[./]}
 set register_file_storage {^u_synd_rf[./](row|shadow)}
 set region_density 0.70
 set lanes_gap 9.0
@@ -140,17 +144,24 @@ set chain_clock_order {core_clk fab_clk}
 
 # Placement
 set place_density 0.66
+# Gates that synthesis left in the SRAMs' own modules, which go beside their SRAM's pins
+set sram_gates {^u_(dec|osc|chan|ckpt)_mem[0-9]+[./]_}
+# Routing demand over capacity that the placer's swelling of cells aims at
+set place_routing_target 0.8
 set place_seed 1
-set setup_goal_ps -47
 
 # Clock tree
 # Clock wires are priced on M5, where the trunks run, and the tree is built of strong LVT buffers.
+# Leaves drive at most 20 pins at 30 ps of estimated slew: at 64 pins and 55 ps, extraction found
+# over 100 ps at the typical corner in the register file, where sign-off allows 60.
 set clock_wire_layer M5
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set clock_max_slew 55
+set clock_max_slew 30
+set clock_cluster_size 20
 set macro_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair, in ps
 set setup_margin 5
@@ -158,7 +169,14 @@ set hold_margin 12
 
 # Routing stages
 set route_bottom_layer M2
+# A route that does not close ends after this many seconds, with what violations are left.
+set route_time_limit 1200
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Layout stream
+# The fake SRAMs have no layout in the kit and stay empty cells.
+set cell_gds [lmap vt {R L SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty {^fake}
 
 # Trial settings
 # A trial build names a file of its own settings, which are read last.

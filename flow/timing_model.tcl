@@ -1,0 +1,18 @@
+# Timing model of the block at one corner
+source flow/common.tcl
+
+# Read one corner alone
+# A model written with several corners loaded takes the slow clock-to-output times at the fast one.
+set corner $::env(MODEL_CORNER)
+define_corners $corner
+foreach lib [corner_libs [dict get $corner_names $corner]] {
+    read_liberty -corner $corner $lib
+}
+read_db $build/6_final.odb
+
+# Read constraints without set_driving_cell
+# A driving cell on the clock port would count into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+read_spef -corner $corner $build/6_final.$corner.spef
+write_timing_model -corner $corner -library_name ${top}_$corner $::env(MODEL_LIB)
