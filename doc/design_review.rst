@@ -30,8 +30,10 @@ the requirements, and is handled the same way.
        band 45 to 60 um high.
      - high
      - The bit arrangement of the register file and lanes is chosen from a
-       trial global route of the full design at 56%.
-     - trial global route with its congestion map, in runs/
+       trial global route of the full design at 56%. That route showed no
+       overflow in the datapath bands with the straight bit order (the
+       overflow lay in the SRAM channels), so the straight order was kept.
+     - trial global route with its congestion map, run 01 in runs/
    * - 3
      - core_rst_n falls just after an edge during a codeword. The
        synchronous reset acts one edge later, so beat 41 is accepted by a
@@ -109,9 +111,11 @@ the requirements, and is handled the same way.
        of every row, so the horizontal wires fall only from 2,032 to about
        1,920.
      - medium
-     - To be judged from the trial global route, together with the
-       bit-reversed column order that the case suggests.
-     - trial global route in runs/
+     - Judged from the trial global route. The datapath bands did not
+       overflow in the straight bit order, so neither the 8 x 16 nor the
+       bit-reversed arrangement was adopted.
+     - trial global route, run 01 in runs/, and the final global route of
+       run 02
    * - R5
      - A core reset during a register read clears the read data while the
        fabric side is about to capture it, and the read returns zeros or

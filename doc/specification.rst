@@ -364,3 +364,95 @@ Units
    * - Wrappers
      - bfd_sync, bfd_reset_sync, bfd_clock_gate, bfd_sram_sp, bfd_sram_2p
      - synchronizers, clock gate, SRAM macros
+
+Lane count
+----------
+
+The design is built with 128 lanes, one block column a cycle. The first
+full synthesis gave 34,412 cells at 128 lanes, and the placed and routed
+block holds 40,976 cells (run 02 in runs/). A 64-lane variant was not
+built. It would keep the register file, the rotators and the restart
+controller and halve only the lanes, so its count would lie further below
+the estimate of 50,000 than the 128-lane count does. 128 lanes is
+therefore the count nearest 50,000, and it is the count that the iteration
+goal of 79 cycles assumes.
+
+Floorplan
+---------
+
+The outline is a rectangle of 149.6 x 108.3 um with a core of 145.3 x 104.0
+um (1.40:1). The core area (15,100 um2) is the cell area of the netlist that
+enters placement, counted with its scan flip-flops (SDFHx1 at 0.365 um2 in
+place of DFFHQNx1 at 0.292 um2), plus the 3,130 um2 of the ten macros, at
+56% starting utilization. The die adds a margin of 2.16 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Reason
+   * - Oscillation-counter SRAMs (4)
+     - south edge, west part of the row, mirrored in pairs
+     - read and written by the lanes every cycle, and read together by the suspect scan
+   * - Working-decision SRAMs (2)
+     - south edge, east end of the row
+     - read by the lanes and by the unload unit beside the output pins
+   * - Channel SRAMs (2)
+     - west edge, above and below the codeword pins
+     - written by the load unit, read by the lanes
+   * - Checkpoint SRAMs (2)
+     - north-west, side by side
+     - a 128-bit copy path only
+   * - Flip lanes
+     - band from y = 44.8 to 53.7 um above the SRAM row
+     - next to their SRAM data
+   * - Syndrome register file
+     - band from y = 53.7 to 78.3 um, on top of the lanes
+     - the read, rotate, flip, rotate-back and write loop
+   * - Rotators, sequencer, restart controller
+     - placed by the tool around the two bands
+     -
+   * - Register port and registers
+     - north, below the register pins
+     -
+
+Each band spans the datapath from x = 30.9 to 135.4 um and takes its height
+from its own cell area at 70% density. Both regions are inclusive, so the
+rotators and other cells also use them. The trial global route of the first
+netlist showed no overflow in the datapath bands with the straight bit
+order, so the two-dimensional bit arrangement was not needed (run 01).
+
+Pins and power
+~~~~~~~~~~~~~~
+
+The codeword pins (cw_*) are on the west edge, the decoded output (dec_*) on
+the east edge, the register port, reg_irq, fab_clk and fab_rst_n on the
+north edge, and core_clk, core_rst_n and the test ports on the south edge,
+in the gap between the two SRAM groups. Signal pins are on M4 and M5.
+
+The power grid has M1 and M2 rails, straps on M5 (0.12 um every 2.7 um), M6
+(0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), and M8 and M9 (1.6 um
+every 10.8 um), with the block's VDD and VSS pins on M9. Signals route on M1
+to M7. The static IR drop is held to 3% with 2.0 mW taken for every SRAM.
+
+Clock tree
+~~~~~~~~~~
+
+core_clk enters at the south edge. Its tree is priced on M5 and built of
+LVT buffers (BUFx4f to BUFx12f, with a BUFx16f root), with at most 20 pins
+and 30 ps of estimated slew at each leaf. Each SRAM clock pin is taken off
+the tree before it is built and then driven by its own BUFx12f beside the
+nearest leaf, so the macros arrive with the registers instead of on a tree
+of their own. fab_clk has a small tree of its own. The constraints are read
+again once the tree is built, so that the port budgets count from its mean
+arrival.
+
+Scan
+~~~~
+
+Every flip-flop but the four in the reset synchronizers becomes an SDFH scan
+flip-flop after the floorplan. The chains are stitched by location after
+global placement: 15 chains of 414 or 415 flip-flops on core_clk and one of
+57 on fab_clk. scan_en is buffered as a tree from one root buffer at its
+port.
