@@ -59,7 +59,8 @@
     "inc": [],
     "data": [
       "tests/cases/code_table.txt",
-      "tests/cases/encode_vectors.txt"
+      "tests/cases/encode_vectors.txt",
+      "tests/cases/suspect_cases.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -72,7 +73,7 @@
       "+test=framing +seed=6",
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
-      "+test=fab_reset +seed=9",
+      "+test=fab_reset +seed=9 +core_scale=32",
       "+test=reset_length +seed=10",
       "+test=suspects +seed=11",
       "+test=suspect_lanes +seed=12"

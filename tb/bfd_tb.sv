@@ -15,6 +15,7 @@ module bfd_tb;
   localparam int DRIVE_SKEW_PS = 100;
   localparam string CODE_TABLE = "tests/cases/code_table.txt";
   localparam string ENCODE_VECTORS = "tests/cases/encode_vectors.txt";
+  localparam string SUSPECT_CASES = "tests/cases/suspect_cases.txt";
 
   // Register addresses
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -161,14 +162,19 @@ module bfd_tb;
   //--------------------------------------------------------------------------
   // Clocks
 
+  // Change the core_clk period from the next half cycle on
+  function automatic void set_core_period(real period);
+    core_period_ns = period;
+    core_high_ps = int'(period * 1000.0) / 2;
+    core_low_ps = int'(period * 1000.0) - core_high_ps;
+  endfunction
+
   // Take the period here, so that no other initial block has to run first
   initial begin
     real period;
     if (!$value$plusargs("period_ns=%f", period))
       period = 0.941;
-    core_period_ns = period;
-    core_high_ps = int'(period * 1000.0) / 2;
-    core_low_ps = int'(period * 1000.0) - core_high_ps;
+    set_core_period(period);
     core_clk = 0;
     forever begin
       #(core_low_ps * 1ps);
@@ -1382,6 +1388,87 @@ module bfd_tb;
       fail($sformatf("suspects: only %0d of %0d codewords restored", restored_frames, count));
   endtask
 
+  // Error patterns read from a case file, each on a fresh codeword
+  task automatic run_cases(string path);
+    int file;
+    int items;
+    int column;
+    int lane;
+    int count;
+    int first_frame;
+    int error_weight;
+    bit open;
+    string line;
+    bfd_config_t setting;
+    column_t channel[BLOCK_COLUMNS];
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open case file %0s", path));
+      return;
+    end
+    count = 0;
+    open = 0;
+    error_weight = 0;
+    first_frame = frames_closed;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+        continue;
+
+      // Start a codeword with its working set
+      if (line.substr(0, 7) == "codeword") begin
+        items = $sscanf(line, "codeword %d %d %d %d", setting.threshold, setting.max_iterations,
+                        setting.max_restarts, setting.stall_window);
+        if (items != 4 || open)
+          fail($sformatf("case file %0s: bad line %0s", path, line));
+        make_codeword(0);
+        error_weight = 0;
+        open = 1;
+      end
+
+      // Queue the codeword once the previous one has started
+      else if (line.substr(0, 2) == "end") begin
+        if (!open)
+          fail($sformatf("case file %0s: end without codeword", path));
+        predict(setting);
+        $display("bfd_tb: case %0d: %0d errors, T %0d, N %0d, MAX_RESTARTS %0d, W %0d, suspects %0d.%0d %0d.%0d %0d.%0d with counts %0d %0d %0d, model: result %0d, %0d iterations, %0d restores",
+                 count, error_weight, setting.threshold, setting.max_iterations, setting.max_restarts, setting.stall_window,
+                 model.suspect[0] / CIRCULANT, model.suspect[0] % CIRCULANT,
+                 model.suspect[1] / CIRCULANT, model.suspect[1] % CIRCULANT,
+                 model.suspect[2] / CIRCULANT, model.suspect[2] % CIRCULANT,
+                 model.suspect_count[0], model.suspect_count[1], model.suspect_count[2],
+                 model.result, model.iterations, model.restores);
+        if (!model.suspects_chosen)
+          fail($sformatf("case file %0s: case %0d never selects suspects in the model", path, count));
+        channel = word;
+        wait_started(first_frame + count);
+        set_config(setting.threshold, setting.max_iterations, setting.max_restarts, setting.stall_window);
+        word = channel;
+        send_word(error_weight);
+        count++;
+        open = 0;
+      end
+
+      // Flip one bit, given by block column and lane
+      else begin
+        items = $sscanf(line, "%d %d", column, lane);
+        if (items != 2 || !open || column < 0 || column >= BLOCK_COLUMNS || lane < 0 || lane >= CIRCULANT)
+          fail($sformatf("case file %0s: bad line %0s", path, line));
+        else begin
+          word[column][lane] ^= 1;
+          error_weight++;
+        end
+      end
+    end
+    $fclose(file);
+    wait_drained();
+    if (count == 0)
+      fail($sformatf("case file %0s holds no codeword", path));
+    $display("bfd_tb: %0d codewords from %0s", count, path);
+  endtask
+
   // Iteration limit, restart limit and extreme settings
   task automatic run_limits();
     int cases[13][5];
@@ -1630,6 +1717,7 @@ module bfd_tb;
   task automatic run_fab_reset();
     logic [31:0] data;
     int offset;
+    int scale;
 
     set_config(3, 16, 2, 2);
     reg_write(ADDRESS_IRQ_ENABLE, 32'h3);
@@ -1657,6 +1745,52 @@ module bfd_tb;
     end
     wait_drained();
     sink_ready_percent = 100;
+    check_all_registers();
+    if ($value$plusargs("core_scale=%d", scale) && scale > 1)
+      run_slow_core_accesses(scale);
+  endtask
+
+  // Accesses and fab resets with core_clk slowed down by a factor.
+  // The core side then still holds its acknowledge when the next request
+  // arrives, or when the fab side leaves a reset.
+  task automatic run_slow_core_accesses(int scale);
+    logic [31:0] data;
+    real period;
+    int offset;
+
+    settle();
+    period = core_period_ns;
+    set_core_period(period * scale);
+    $display("bfd_tb: core_clk slowed to %0.3f ns", core_period_ns);
+
+    // Back-to-back accesses
+    for (int k = 0; k < 4; k++) begin
+      reg_write(ADDRESS_STALL_WINDOW, random_range(1, 15));
+      reg_check(ADDRESS_ID);
+      reg_check(ADDRESS_STALL_WINDOW);
+      reg_check(ADDRESS_ID);
+    end
+
+    // Reset the fab side in every third fab cycle of an access, then read ID at once
+    for (int k = 0; k < 14; k++) begin
+      offset = 3 * k;
+      fork
+        register_op(k % 2, ADDRESS_STALL_WINDOW, random_range(1, 15), data);
+        begin
+          @(posedge fab_clk);
+          repeat (offset)
+            @(posedge fab_clk);
+          fab_reset(8);
+          $display("bfd_tb: fab reset %0d fab cycles into a %0s with the core slowed", offset, (k % 2) ? "write" : "read");
+        end
+      join
+      register_op(0, ADDRESS_ID, 0, data, 1);
+      reg_check(ADDRESS_STALL_WINDOW);
+    end
+    settle();
+    set_core_period(period);
+    $display("bfd_tb: core_clk back at %0.3f ns", core_period_ns);
+    wait_core(10);
     check_all_registers();
   endtask
 
@@ -1831,7 +1965,10 @@ module bfd_tb;
       "restarts": run_restarts();
       "limits": run_limits();
       "suspects": run_suspects(0);
-      "suspect_lanes": run_suspects(1);
+      "suspect_lanes": begin
+        run_suspects(1);
+        run_cases(SUSPECT_CASES);
+      end
       "backpressure": run_backpressure();
       "framing": run_framing();
       "registers": run_registers();
