@@ -165,3 +165,23 @@ $(B)/floorplan_check.log: $(B)/3_2_scan_stitch.odb checks/floorplan_check.tcl $(
 
 clean:
 	rm -rf $(B)
+
+# Whole sign-off of the routed block and the project's own checks on it
+# The own checks read the final layout in place of the stitched one.
+SIGNOFF_OUT := build/signoff/$(TOP)
+.PHONY: signoff signoff-run signoff-own pictures
+
+signoff: signoff-run signoff-own
+
+signoff-run: signoff-files
+	signoff run signoff/hotelier_bfd.toml --out $(SIGNOFF_OUT)
+
+signoff-own: final
+	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final
+	$(MAKE) ci-utilization ci-latency xcheck
+	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(B)/6_final_$(corner).log)
+
+# Pictures for runs/, scaled down from the flow's own
+pictures: $(B)/final.png $(B)/congestion.png
+	convert $(B)/final.png -resize 480x -colors 32 PNG8:runs/layout.png
+	convert $(B)/congestion.png -resize 640x -colors 64 PNG8:runs/congestion.png

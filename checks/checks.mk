@@ -7,7 +7,7 @@ FLOW_BUILD ?= build/flow
 CI_BUILD := build/ci
 CI_THREADS := 4
 CI_SIGNOFF := signoff/hotelier_bfd.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 CI_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
