@@ -9,8 +9,8 @@ read_db $stage_db
 set block [[[ord::get_db] getChip] getBlock]
 
 # Write the whole netlist
-# Tap cells have no signal pins and are left out.
-write_verilog -remove_cells {TAPCELL*} $out.v
+# Tap, filler and decap cells have no signal pins and are left out.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out.v
 puts "Wrote $out.v"
 
 # Write a copy without the scan outputs
@@ -18,6 +18,8 @@ puts "Wrote $out.v"
 set removed 0
 foreach bterm [$block getBTerms] {
     if {[string match "$scan_port_out\\\[*" [$bterm getName]]} {
+        # The routed layout keeps port nets untouchable, which blocks removing their ports.
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
         incr removed
     }
@@ -25,5 +27,5 @@ foreach bterm [$block getBTerms] {
 if {$removed != $scan_chain_count} {
     error "found $removed scan outputs, not $scan_chain_count"
 }
-write_verilog -remove_cells {TAPCELL*} $out.no_scan_out.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out.no_scan_out.v
 puts "Wrote $out.no_scan_out.v without $removed scan outputs"
