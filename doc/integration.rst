@@ -24,13 +24,13 @@ Hand-off views
      - ``hotelier_bfd.lef``
      - pins on M4 and M5, power pins on M9, obstructions up to M7
    * - Timing
-     - ``hotelier_bfd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``hotelier_bfd_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - each written in a session of its own, from constraints without driving cells
    * - Netlist
      - ``hotelier_bfd.v``
      - the routed netlist with scan, clock tree and repair buffers
    * - Parasitics
-     - ``hotelier_bfd_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``hotelier_bfd_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted from the routed layout
    * - Constraints
      - ``hotelier_bfd.sdc``
@@ -102,5 +102,6 @@ Power
 
 The block has one supply pair, VDD and VSS, with pins on M9. The static
 IR-drop limit of 3% applies to the block and the level above together,
-because their drops add. The block's own share is measured at its M9 pins
-and reported by the sign-off run (see runs/).
+because their drops add. Measured at its own M9 pins on the workload, the
+block drops 1.17% (8.2 mV, an estimate, run 02 in runs/), which leaves
+1.83% of the supply to the grid above it.

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is a run that decided something. Setup slack is at SS with 5% OCV
+and the specification's uncertainty, hold at FF. Figures that rest on the
+SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS setup
+     - TNS setup
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01 trial placement
+     - 73ae288
+     - trial global route
+     - -13.0 ps placed, -30 ps at global route
+     - -26.7 ps
+     - -42.2 ps (ideal clocks, before repair)
+     - 1,453 tracks, 1.4% of the die
+     - not routed
+     - 37,431 cells, 56.0% starting utilization
+   * - 02 first full pass
+     - ecb81c0
+     - routed, ECO, GDS, whole sign-off
+     - +29.8 ps (sign-off)
+     - 0
+     - +10.9 ps (sign-off)
+     - 266 tracks, 0.3% of the die
+     - 0 router violations, DRC deck clean
+     - 40,966 cells, 59.9% utilization, die 16,195 um2
+
+Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``. The
+sign-off figures of run 02 stand in ``signoff.csv``. ``layout.png`` and
+``congestion.png`` are made by ``make pictures`` from the flow's own
+pictures of run 02.
