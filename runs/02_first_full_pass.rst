@@ -70,6 +70,25 @@ Clock skew was 24.7 ps with a mean core_clk insertion delay of 160 ps at
 SS, port skew 9.3 ps, static IR drop 1.17% (8.2 mV), SLVT share 5.3% of
 40,966 cells.
 
+Clean rebuild
+-------------
+
+``make signoff`` was then run on a fresh clone of commit 7a0a7b4 with an
+empty HOME. It rebuilt synthesis, layout, ECO and GDS from the committed
+files, and the sign-off gave the same figures, with the record check
+passing against ``signoff.csv``:
+
+::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hotelier_bfd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable there because the clone had no locked limits beside
+it; the run in the working checkout passed lock. The own checks passed on
+the routed layout: SLVT share 5.3%, scan shift through all 16 chains,
+starting utilization 56.0%, every item of the floorplan check, latency of 6
+cycles and the four-state reset check. The whole target took 7 min 56 s.
+
 Left open or unchecked
 ----------------------
 

@@ -39,7 +39,7 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | SRAM macros | ten, 128 x 64 | ten | sign-off macros |
 | Register file region | abutting the lanes | storage flops in their region, regions abut | floorplan check |
 | Testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30 and 18 of 20 | sign-off coverage, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run`, run 02 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, own checks pass | `make signoff` on a clean clone of 7a0a7b4, run 02 |
 
 There is one level, so no flat timing across a hierarchy is run. The block
 is one of four in the controller, and its share of the 3% IR-drop limit at
