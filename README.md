@@ -69,6 +69,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make route`, `make final` | clock tree, routing, fill, ECO and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the whole flow from a clean build, the sign-off command and the own checks |
+| `make pictures` | the pictures in runs/, scaled with ImageMagick |
 
 | Folder | Content |
 |---|---|
