@@ -74,3 +74,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 79
+
+# Outline fixed at RTL freeze: 56% starting utilization of the scan-inserted netlist and the ten
+# macros, at about 1.4:1, gives a die of 149.58 x 108.27 um.
+[[goal]]
+figure = "die_area_um2"
+max = 16196
