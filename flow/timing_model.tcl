@@ -15,4 +15,17 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 read_spef -corner $corner $build/6_final.$corner.spef
-write_timing_model -corner $corner -library_name ${top}_$corner $::env(MODEL_LIB)
+set model $::env(MODEL_LIB)
+write_timing_model -corner $corner -library_name ${top}_$corner $model
+
+# Replace the writer's first line, which gives its version and build, with one that names this script
+set file [open $model]
+set text [read $file]
+close $file
+if {[string match "*generated-by:*" [lindex [split $text \n] 0]]} {
+    set text [string range $text [expr {[string first \n $text] + 1}] end]
+}
+set file [open $model w]
+puts $file "/* Timing model of $top at the $corner corner, generated from the final layout by flow/timing_model.tcl */"
+puts -nonewline $file $text
+close $file

@@ -12,12 +12,21 @@ write_abstract_lef $views/$top.lef
 write_verilog $views/$top.v
 write_sdc -map_hpins $views/$top.sdc
 
-# Mark the netlist as generated
-# The other views begin with a line of their own that says so.
-set file [open $views/$top.v]
-set netlist [read $file]
-close $file
-set file [open $views/$top.v w]
-puts $file "// Routed netlist of $top, generated from the final layout by flow/views.tcl"
-puts -nonewline $file $netlist
-close $file
+# Mark the views as generated
+# The writer's own first line gives its version and build, so a tool update alone would change
+# the committed views. It is replaced by a line that names this script.
+proc mark_generated {path line} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[string match "*generated-by:*" [lindex [split $text \n] 0]]} {
+        set text [string range $text [expr {[string first \n $text] + 1}] end]
+    }
+    set file [open $path w]
+    puts $file $line
+    puts -nonewline $file $text
+    close $file
+}
+mark_generated $views/$top.lef "# Abstract of $top, generated from the final layout by flow/views.tcl"
+mark_generated $views/$top.v "// Routed netlist of $top, generated from the final layout by flow/views.tcl"
+mark_generated $views/$top.sdc "# Functional constraints of $top as read on the final layout, written by flow/views.tcl"
