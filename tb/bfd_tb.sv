@@ -149,6 +149,7 @@ module bfd_tb;
     if (errors >= MAX_ERRORS) begin
       $display("bfd_tb: %0d errors, stopping", errors);
       $display("BENCH FAIL");
+      regress_verdict();
       $finish;
     end
   endfunction
@@ -379,6 +380,21 @@ module bfd_tb;
   int corrected_after_restore;
   int result_count[4];
 
+  // Regression bookkeeping
+  bit regress_report = 0;
+  int head_errors;
+  int tag_class[int];
+  int tag_beats[int];
+  int mismatched_frames;
+  int most_iterations;
+  int most_restores;
+
+  // End a regression run that saw an error with a nonzero exit status
+  function automatic void regress_verdict();
+    if (regress_report && errors != 0)
+      $error("bfd_tb: regression seed %0d ends with %0d errors", seed, errors);
+  endfunction
+
   // Write in progress, for the working-set capture
   bit write_in_progress;
   int write_index;
@@ -518,6 +534,8 @@ module bfd_tb;
       if (restores > 0 && result == RESULT_CORRECTED)
         corrected_after_restore++;
     end
+    if (regress_report)
+      report_frame(beat, frame);
   endfunction
 
   // Compare one transferred output beat
@@ -532,8 +550,10 @@ module bfd_tb;
     end
     frame = expected_frames[0];
     frame_beats = frame.framing ? 1 : FRAME_BEATS;
-    if (output_index == 0)
+    if (output_index == 0) begin
       head_alive = (MAX_CANDIDATES'(1) << frame.candidates) - 1;
+      head_errors = errors;
+    end
     matched = '0;
     for (int c = 0; c < frame.candidates; c++)
       if (head_alive[c] && frame.beats[c][frame.framing ? 0 : output_index] == data)
@@ -1182,11 +1202,13 @@ module bfd_tb;
     if (core_cycle - run_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: run exceeds %0d core cycles", cycle_limit));
       $display("BENCH FAIL");
+      regress_verdict();
       $finish;
     end
     if ((expected_frames.size() > 0 || source_data.size() > 0) && core_cycle - last_activity_cycle > 30000) begin
       fail("watchdog: no stream transfer for 30000 core cycles");
       $display("BENCH FAIL");
+      regress_verdict();
       $finish;
     end
     if (expected_frames.size() == 0 && source_data.size() == 0)
@@ -1871,6 +1893,233 @@ module bfd_tb;
     check_all_registers();
   endtask
 
+  // Classes of regression codewords, by the outcome they aim at
+  localparam int CLASS_FLIP = 0;
+  localparam int CLASS_RESTORE = 1;
+  localparam int CLASS_ITERATION_LIMIT = 2;
+  localparam int CLASS_TRIAL_LIMIT = 3;
+  localparam int CLASS_FRAMING = 4;
+  localparam int CLASS_SETTINGS = 5;
+
+  function automatic string class_name(int kind);
+    case (kind)
+      CLASS_FLIP: return "flip";
+      CLASS_RESTORE: return "restore";
+      CLASS_ITERATION_LIMIT: return "iteration_limit";
+      CLASS_TRIAL_LIMIT: return "trial_limit";
+      CLASS_FRAMING: return "framing";
+      default: return "settings";
+    endcase
+  endfunction
+
+  // Draw a class by its share in percent
+  function automatic int draw_class();
+    int pick;
+    pick = random_below(100);
+    if (pick < 34)
+      return CLASS_FLIP;
+    if (pick < 60)
+      return CLASS_RESTORE;
+    if (pick < 72)
+      return CLASS_ITERATION_LIMIT;
+    if (pick < 84)
+      return CLASS_TRIAL_LIMIT;
+    if (pick < 92)
+      return CLASS_FRAMING;
+    return CLASS_SETTINGS;
+  endfunction
+
+  // Working set and error weight range of a class
+  function automatic bfd_config_t draw_setting(int kind, output int low, output int high);
+    int threshold;
+    int max_iterations;
+    int max_restarts;
+    int stall_window;
+    threshold = chance(75) ? 3 : 4;
+    case (kind)
+      CLASS_FLIP: begin
+        low = 0;
+        high = (threshold == 3) ? 55 : 22;
+        max_iterations = random_range(20, 80);
+        max_restarts = random_range(0, 15);
+        stall_window = random_range(1, 4);
+      end
+      CLASS_RESTORE: begin
+        low = (threshold == 3) ? 20 : 4;
+        high = (threshold == 3) ? 65 : 28;
+        max_iterations = random_range(20, 100);
+        max_restarts = random_range(1, 15);
+        stall_window = random_range(1, 3);
+      end
+      CLASS_ITERATION_LIMIT: begin
+        low = (threshold == 3) ? 30 : 10;
+        high = (threshold == 3) ? 120 : 60;
+        max_iterations = random_range(1, 20);
+        max_restarts = random_range(0, 15);
+        stall_window = chance(50) ? 0 : random_range(1, 15);
+      end
+      CLASS_TRIAL_LIMIT: begin
+        low = (threshold == 3) ? 40 : 15;
+        high = (threshold == 3) ? 120 : 60;
+        max_iterations = random_range(60, 200);
+        max_restarts = chance(20) ? 0 : random_range(1, 4);
+        stall_window = random_range(1, 3);
+      end
+      default: begin
+        low = 0;
+        high = 150;
+        threshold = random_range(0, 7);
+        max_iterations = chance(30) ? random_range(136, 255) : random_range(0, 135);
+        max_restarts = random_range(0, 15);
+        stall_window = chance(30) ? 0 : random_range(1, 15);
+      end
+    endcase
+    return make_config(threshold, max_iterations, max_restarts, stall_window);
+  endfunction
+
+  // Whether the model's outcome is the one the class aims at
+  function automatic bit aimed(int kind, bit want_corrected);
+    case (kind)
+      CLASS_FLIP: return model.result == RESULT_CORRECTED && model.restores == 0;
+      CLASS_RESTORE: return model.restores > 0 && (!want_corrected || model.result == RESULT_CORRECTED);
+      CLASS_ITERATION_LIMIT: return model.result == RESULT_ITERATION_LIMIT;
+      CLASS_TRIAL_LIMIT: return model.result == RESULT_STALLED;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Write the fields of the working set that differ from the registers
+  task automatic update_config(inout bfd_config_t current, input bfd_config_t setting);
+    if (setting.threshold != current.threshold)
+      reg_write(ADDRESS_FLIP_THRESHOLD, setting.threshold);
+    if (setting.max_iterations != current.max_iterations)
+      reg_write(ADDRESS_MAX_ITERATIONS, setting.max_iterations);
+    if (setting.max_restarts != current.max_restarts)
+      reg_write(ADDRESS_MAX_RESTARTS, setting.max_restarts);
+    if (setting.stall_window != current.stall_window)
+      reg_write(ADDRESS_STALL_WINDOW, setting.stall_window);
+    current = setting;
+  endtask
+
+  // Print the outcome of one frame of the regression
+  function automatic void report_frame(column_t beat, frame_t frame);
+    int kind;
+    int iterations;
+    int restores;
+    bit mismatch;
+    kind = tag_class.exists(frame.tag) ? tag_class[frame.tag] : -1;
+    iterations = beat[15:8];
+    restores = beat[19:16];
+    mismatch = (errors != head_errors);
+    if (mismatch)
+      mismatched_frames++;
+    if (frame.framing) begin
+      $display("REGRESS frame %0d class %0s beats %0d result %0d %0s", frame.number, class_name(kind),
+               tag_beats.exists(frame.tag) ? tag_beats[frame.tag] : -1, beat[1:0], mismatch ? "MISMATCH" : "match");
+      return;
+    end
+    if (iterations > most_iterations)
+      most_iterations = iterations;
+    if (restores > most_restores)
+      most_restores = restores;
+    $display("REGRESS frame %0d class %0s errors %0d T %0d N %0d R %0d W %0d result %0d iterations %0d restores %0d weight %0d corrected %0d %0s",
+             frame.number, class_name(kind), tag_errors.exists(frame.tag) ? tag_errors[frame.tag] : -1,
+             frame.setting[0].threshold, frame.setting[0].max_iterations, frame.setting[0].max_restarts,
+             frame.setting[0].stall_window, beat[1:0], iterations, restores, beat[42:32], beat[77:64],
+             mismatch ? "MISMATCH" : "match");
+  endfunction
+
+  // Many codewords over the whole range of error weights, each class aimed by the model
+  task automatic run_regress();
+    int codewords;
+    int first_frame;
+    int kind;
+    int error_weight;
+    int low;
+    int high;
+    int attempts;
+    int limit;
+    int beats;
+    bit want_corrected;
+    bfd_config_t setting;
+    bfd_config_t current;
+    column_t channel[BLOCK_COLUMNS];
+    column_t fallback[BLOCK_COLUMNS];
+    int fallback_weight;
+
+    if (!$value$plusargs("codewords=%d", codewords))
+      codewords = 200;
+    cycle_limit = longint'(codewords) * 25000 + 100000;
+    regress_report = 1;
+    mismatched_frames = 0;
+    most_iterations = 0;
+    most_restores = 0;
+
+    // Stream conditions of the seed
+    sink_ready_percent = chance(25) ? random_range(60, 95) : 100;
+    source_gap_percent = chance(25) ? random_range(5, 30) : 0;
+    $display("bfd_tb: regression of %0d codewords, dec_ready %0d%% of cycles, cw_valid gaps %0d%%",
+             codewords, sink_ready_percent, source_gap_percent);
+
+    current = make_config(reset_value(INDEX_THRESHOLD), reset_value(INDEX_ITERATIONS_LIMIT),
+                          reset_value(INDEX_RESTARTS), reset_value(INDEX_STALL));
+    first_frame = frames_started;
+    for (int k = 0; k < codewords; k++) begin
+      kind = draw_class();
+
+      // Short or long frame
+      if (kind == CLASS_FRAMING) begin
+        beats = chance(50) ? random_range(1, BLOCK_COLUMNS - 1) : random_range(BLOCK_COLUMNS + 1, 160);
+        wait_started(first_frame + k);
+        tag_class[next_tag] = kind;
+        tag_beats[next_tag] = beats;
+        send_malformed(beats, beats - 1);
+        continue;
+      end
+
+      // Draw error patterns until the model gives the class's outcome. A restore that
+      // ends in a correction is rare, so a restored pattern is kept in case none does.
+      setting = draw_setting(kind, low, high);
+      want_corrected = (kind == CLASS_RESTORE) && chance(50);
+      limit = 12;
+
+      // Take every trial and the weights near the edge of bit flipping to aim at a correction
+      if (want_corrected) begin
+        setting.max_restarts = random_range(8, 15);
+        setting.stall_window = random_range(2, 3);
+        low = (setting.threshold == 3) ? 28 : 10;
+        high = (setting.threshold == 3) ? 52 : 20;
+        limit = 60;
+      end
+      attempts = 0;
+      fallback_weight = -1;
+      do begin
+        error_weight = random_range(low, high);
+        make_codeword(error_weight);
+        predict(setting);
+        attempts++;
+        if (fallback_weight < 0 && aimed(kind, 0)) begin
+          fallback = word;
+          fallback_weight = error_weight;
+        end
+      end while (attempts < limit && !aimed(kind, want_corrected));
+      channel = word;
+      if (!aimed(kind, want_corrected) && fallback_weight >= 0) begin
+        channel = fallback;
+        error_weight = fallback_weight;
+      end
+
+      // Write the working set once the previous frame has started
+      wait_started(first_frame + k);
+      update_config(current, setting);
+      word = channel;
+      tag_class[next_tag] = kind;
+      tag_beats[next_tag] = BLOCK_COLUMNS;
+      send_word(error_weight);
+    end
+    wait_drained();
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
 
@@ -1975,6 +2224,7 @@ module bfd_tb;
       "core_reset": run_core_reset();
       "fab_reset": run_fab_reset();
       "reset_length": run_reset_length();
+      "regress": run_regress();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
 
@@ -1985,11 +2235,16 @@ module bfd_tb;
     $display("bfd_tb: %0d frames, results %0d corrected, %0d iteration limit, %0d stalled, %0d framing; %0d with restores, %0d corrected after a restore; %0d register accesses",
              frames_done, result_count[0], result_count[1], result_count[2], result_count[3],
              restored_frames, corrected_after_restore, register_accesses);
+    if (regress_report)
+      $display("REGRESS SUMMARY seed %0d: %0d frames, %0d corrected (%0d after a restore), %0d iteration limit, %0d stalled, %0d framing; iterations up to %0d, restores up to %0d; %0d mismatched frames, %0d errors",
+               seed, frames_done, result_count[0], corrected_after_restore, result_count[1], result_count[2],
+               result_count[3], most_iterations, most_restores, mismatched_frames, errors);
     $display("FIGURE cycles %0d", core_cycle - run_start_cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
+    regress_verdict();
     $finish;
   end
 
