@@ -7,14 +7,17 @@ foreach lib [corner_libs [dict get $corner_names $corner]] {
     read_liberty -corner $corner $lib
 }
 read_db $build/$stage.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 # Extract, keep the parasitics and time with them
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$stage.$corner.spef
 read_spef -corner $corner $build/$stage.$corner.spef
+
+# Read the constraints once the wires are known, since the port budgets take the clock arrival of
+# a reference register, which the constraints look up as they are read.
+set ::clock_tree_built 1
+read_sdc $func_sdc
 
 # Report
 report_group_slacks "Setup at the $corner corner, extracted" max $corner

@@ -8,6 +8,9 @@ $enable_net setDoNotTouch 1
 
 # Place
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
     -routability_target_rc_metric $place_routing_target
 

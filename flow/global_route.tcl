@@ -8,7 +8,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
 
 # Repair timing on the global routes

@@ -87,8 +87,8 @@ set pin_sides {
 set region_lanes {^u_lanes[./]}
 set region_register_file {^u_synd_rf[./]}
 set register_file_storage {^u_synd_rf[./](row|shadow)}
-set region_density 0.70
-set lanes_gap 9.0
+set region_density 0.65
+set lanes_gap 11.0
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -107,7 +107,7 @@ set sram_power 0.002
 # The kit's spacing rules reject pdngen's default via arrays above M6, hence the cut pitches.
 set straps {
     M5 {0.12 2.7 0.30}
-    M6 {0.288 5.4 0.513}
+    M6 {0.288 10.8 0.513}
     M7 {0.544 10.8 4.0}
     M8 {1.6 10.8 2.0}
     M9 {1.6 10.8 2.0}
@@ -125,7 +125,10 @@ set grid_joins {
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
-set groute_adjustment 0.25
+# Share of each layer's tracks that global routing holds back for the detailed router. Cell pins
+# and the rails' via stacks crowd M2 and M3, and the SRAM pins M4. M5 to M7 carry no pins, and their
+# straps are already taken off as blockages.
+set groute_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 
 # Scan
 set scan_chain_count 16

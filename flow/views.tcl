@@ -8,7 +8,7 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 # Write the views
-write_abstract_lef $views/$top.lef
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
 write_verilog $views/$top.v
 write_sdc -map_hpins $views/$top.sdc
 
