@@ -60,3 +60,31 @@ reason = "asserted asynchronously and released through the fab_clk reset synchro
 what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[3*]"]
 reason = "no register has a writable field above bit 7, so the upper write data bits are ignored as the register map states"
+
+# Deliberate faults that the own checks must catch, planted in a copy of the project
+[[fault]]
+name = "storage_flop_out_of_region"
+build = "python3 tests/faults/move_storage_flop.py build/flow/3_2_scan_stitch.def"
+command = "make build/flow/floorplan_check.log FLOW_BUILD=build/flow -o build/flow/3_2_scan_stitch.odb -W checks/floorplan_check.tcl THREADS=1"
+says = "storage flops (1 outside)"
+needs = ["build/flow/3_2_scan_stitch.def", "build/flow/2_2_scan_swap.def"]
+
+[[fault]]
+name = "late_syndrome_rows"
+patch = "tests/faults/late_syndrome_rows.patch"
+command = "make ci-latency CI_THREADS=1"
+says = "LATENCY FAIL"
+
+[[fault]]
+name = "cut_scan_chain"
+patch = "tests/faults/cut_scan_chain.patch"
+command = "make ci-scan FLOW_BUILD=build/flow -o build/flow/3_1_global_place.odb THREADS=1 CI_THREADS=1"
+says = "chain 3 ends after 99 flops"
+needs = ["build/flow/3_1_global_place.odb", "build/flow/3_2_scan_stitch.odb"]
+
+[[fault]]
+name = "held_scan_flop"
+patch = "tests/faults/held_scan_flop.patch"
+command = "make ci-scan FLOW_BUILD=build/flow -o build/flow/3_1_global_place.odb THREADS=1 CI_THREADS=1"
+says = "SCAN FAIL: 1 of 16 chains"
+needs = ["build/flow/3_1_global_place.odb", "build/flow/3_2_scan_stitch.odb"]
