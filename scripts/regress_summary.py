@@ -56,6 +56,7 @@ def table(header, rows):
 def read_log(path):
     frames = []
     problems = []
+    errors = []
     requested = None
     summary = None
     exit_status = None
@@ -87,7 +88,7 @@ def read_log(path):
                 exit_status = int(match.group(1))
                 seconds = int(match.group(2))
         elif line.startswith("ERROR"):
-            problems.append(line)
+            errors.append(line)
         elif line in ("BENCH PASS", "BENCH FAIL"):
             verdict = line
         elif START.match(line):
@@ -109,6 +110,9 @@ def read_log(path):
     mismatched = sum(1 for fields in frames if fields["mismatch"])
     if mismatched:
         problems.append(f"{mismatched} mismatched frames")
+    if errors:
+        problems.append(f"{len(errors)} error lines, the first ones:")
+        problems.extend(errors[:4])
     return frames, problems, seconds
 
 
@@ -133,7 +137,7 @@ def main():
         if problems:
             failed += 1
             print(f"regress_summary: {path}: FAIL")
-            for problem in problems[:10]:
+            for problem in problems:
                 print(f"  {problem}")
 
     # Tally outcomes by class, error weight, iterations and restores
