@@ -179,6 +179,7 @@ signoff-run: signoff-files
 signoff-own: final
 	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final
 	$(MAKE) ci-utilization ci-latency xcheck
+	$(MAKE) check-lef check-lib scan-capture
 	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(B)/6_final_$(corner).log)
 
 # Pictures for runs/, scaled down from the flow's own
@@ -189,3 +190,6 @@ pictures: $(B)/final.png $(B)/congestion.png
 # Regression, proofs, scan capture, views and path reports
 -include tools/regress.mk tools/mutants.mk tools/capture.mk
 -include checks/capture.mk checks/views.mk checks/paths.mk checks/faults.mk
+
+# The sign-off compares the committed hand-off views with freshly built ones
+signoff-files: $(addprefix $(V)/,$(HANDOFF_VIEWS))
