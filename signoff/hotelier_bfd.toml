@@ -61,6 +61,35 @@ what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[3*]"]
 reason = "no register has a writable field above bit 7, so the upper write data bits are ignored as the register map states"
 
+# Hand-off views, committed and held to those that the flow builds
+[[rebuilt]]
+committed = "views/hotelier_bfd.lef"
+built = "$flow/views/hotelier_bfd.lef"
+
+[[rebuilt]]
+committed = "views/hotelier_bfd_slow.lib"
+built = "$flow/views/hotelier_bfd_slow.lib"
+
+[[rebuilt]]
+committed = "views/hotelier_bfd_typical.lib"
+built = "$flow/views/hotelier_bfd_typical.lib"
+
+[[rebuilt]]
+committed = "views/hotelier_bfd_fast.lib"
+built = "$flow/views/hotelier_bfd_fast.lib"
+
+[[rebuilt]]
+committed = "views/hotelier_bfd_func.sdc"
+built = "$flow/views/hotelier_bfd_func.sdc"
+
+[[rebuilt]]
+committed = "views/hotelier_bfd_shift.sdc"
+built = "$flow/views/hotelier_bfd_shift.sdc"
+
+[[rebuilt]]
+committed = "views/hotelier_bfd.scan"
+built = "$flow/views/hotelier_bfd.scan"
+
 # Deliberate faults that the own checks must catch, planted in a copy of the project
 [[fault]]
 name = "storage_flop_out_of_region"
