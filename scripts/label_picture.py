@@ -69,6 +69,8 @@ def read_def(path):
 def macro_size(lef_dir, master):
     """Width and height of a macro from its LEF, in microns."""
     path = os.path.join(lef_dir, f"{master}.lef")
+    if not os.path.isfile(path):
+        fail(f"no LEF of {master} at {path}; give --lef-dir or FLOW_HOME")
     found = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(), re.M)
     if not found:
         fail(f"no SIZE in {path}")
