@@ -2,14 +2,414 @@ Hotelier-BFD integration notes
 ==============================
 
 Hotelier-BFD is delivered as a flat hard macro for ASAP7. The controller
-carries four instances, each with its own clocks, resets and register port.
-This note tells you what the hand-off contains and what the block expects
-from the level that places it.
+carries four instances, each with its own clocks, resets and register port,
+and each placed, powered and timed as described here. The ports and their
+protocols are given in the interface description, and the block itself in
+the block specification.
+
+The layout described here is run 03, built in ``build/flow`` by ``make final
+views``. Sign-off figures are from the whole sign-off of that layout, also
+called run 03. It passed every check but the record check, which compares
+its figures with those of run 02 in ``runs/signoff.csv`` and found the setup
+slack and the wire length changed.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline (LEF ``SIZE``, class ``BLOCK``)
+     - 149.58 x 108.27 um, 16,195 um2
+   * - Core, where the block's cells lie
+     - 145.26 x 103.95 um, 2.16 um inside the outline on every side
+   * - Signal pins
+     - 376, on M4 (west and east edges) and M5 (north and south edges),
+       0.024 x 0.084 um at the outline, at least 0.144 um apart
+   * - Supply pins
+     - VDD and VSS on M9
+   * - Routing obstruction
+     - M1 to M9 over the whole outline
+
+Place the block in orientation N, with its origin on a multiple of 0.048 um
+in x and y. Its pins lie on the kit's M4 and M5 tracks (offset 0.012 um,
+pitch 0.048 um from the block's origin), so they then fall on your tracks.
+The pin map is given for orientation N. A flipped orientation (FN, FS or S)
+needs its own origin offset to keep the pins on tracks. Do not turn the
+block by a quarter, because that would put the M4 pins on the north and
+south edges, across M4's horizontal direction.
+
+The pins of each interface lie in one span of their edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span of the pin centres (um)
+   * - west
+     - 131, cw_*
+     - M4
+     - y = 25.788 to 56.604
+   * - east
+     - 131, dec_*
+     - M4
+     - y = 28.812 to 60.492
+   * - north
+     - 78, reg_*, fab_clk, fab_rst_n
+     - M5
+     - x = 49.692 to 147.324
+   * - south
+     - 36, core_clk, core_rst_n, scan_*, test_mode
+     - M5
+     - x = 80.364 to 147.324
+
+The block needs no spacing halo for its own sake, because the abstract
+obstructs every layer up to the outline and your router keeps its spacing
+from that. Keep your standard cells and their via stacks 2.0 um away from
+the outline all round, so that every pin can be reached on its own layer
+from outside. This is the halo that the block keeps around its own SRAM
+macros, whose pins routed without a violation in run 03. In front of the
+four pin spans, leave your routing on M4 (west and east) and M5 (north and
+south) free to carry the buses straight out.
+
+The abstract obstructs M1 to M9 over the whole outline. The block routes its
+signals on M1 to M7 and its power grid on M1 to M9, so you route nothing
+across the block on any layer, and reach it only at its pins.
+
+Pin map
+-------
+
+The table below is generated from the routed DEF of run 03 and the
+functional constraints by ``python3 scripts/pin_map.py`` into
+``doc/pin_map.rst``, and ``python3 scripts/pin_map.py --check`` fails when
+the committed table differs from what the DEF gives. A bus has one row with
+the range of its positions, and a bus whose bits do not follow one another
+at one pitch has a table of its bits below. The clock is the one that the
+functional constraints time the port on. Resets are timed there from their
+own clock's edge, although they are asserted asynchronously (see Clocks and
+resets).
+
+.. include:: pin_map.rst
+
+Supply and IR drop
+------------------
+
+The block has one supply pair, VDD and VSS, with pins on M9. Each is a row
+of straps 1.6 um wide, from y = 2.151 to 106.119 um, with VDD and VSS
+alternating every 5.4 um (the pin map gives their x positions). Connect your
+VDD and VSS to these shapes on M9. A grid above with M9 straps at the same
+10.8 um pitch lines up with them when you place the instance on that pitch.
+
+The static IR-drop limit of 3% applies per rail to the block and the level
+above together, because their drops add. Run 03 measured the block's own
+drop with ideal supplies at its M9 pins, on the workload given under Power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop (run 03)
+     - Worst point
+     - Share left to the level above
+   * - VDD
+     - 1.62%, 11.3 mV
+     - u_osc_mem0 (25.06, 19.10 um)
+     - 1.38%, 9.7 mV
+   * - VSS
+     - 1.76%, 12.3 mV
+     - u_osc_mem2 (53.81, 18.72 um)
+     - 1.24%, 8.7 mV
+
+The millivolts are of the 0.70 V typical supply at which the drop was
+computed. The share applies at the pins of every one of the four instances.
+
+Clocks and resets
+-----------------
+
+core_clk and fab_clk are asynchronous to each other, and every path between
+them inside the block is bounded by a maximum delay of one core_clk period
+in the block's constraints. You must not time the two clocks together. Delays
+at the ports count from the mean arrival of the port's clock at the block's
+registers, which is given here from the run 03 sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, scan shift
+     - Uncertainty, setup
+     - Uncertainty, hold
+     - Mean arrival at the registers, SS / TT / FF
+   * - core_clk
+     - 941 ps
+     - 10 ns
+     - 28 ps (shift 120 ps)
+     - 8 ps
+     - 166.8 / 121.2 / 96.7 ps
+   * - fab_clk
+     - 4.0 ns
+     - 10 ns
+     - 120 ps
+     - 8 ps
+     - 51.0 / 37.4 / 30.1 ps
+
+Each reset is asserted asynchronously and released inside the block through
+a two-flop synchronizer, so you can drive it from any source. When a reset
+falls, the handshake outputs of its domain fall through a combinational path
+(about 170 ps from core_rst_n, 110 ps from fab_rst_n, in the slow model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Constraint, functional
+     - Constraint, scan shift
+     - Outputs gated
+   * - core_rst_n
+     - 32 core_clk cycles, with core_clk running
+     - input delay 0 ps on core_clk, at most 941 ps from the port
+     - input delay up to 3.0 ns, at most 10 ns from the port
+     - cw_ready, dec_valid
+   * - fab_rst_n
+     - 8 fab_clk cycles, with fab_clk running
+     - input delay 0 ps on fab_clk, at most 4.0 ns from the port
+     - input delay up to 3.0 ns, at most 10 ns from the port
+     - reg_ack
+
+No hold check applies to a reset, because its assertion clears the
+synchronizer whenever it falls.
+
+Port budgets
+------------
+
+The block was closed with these budgets. An input delay is the latest time
+after a clock edge at which your input reaches the pin, and an output delay
+is the time that your logic needs between the pin and the next edge. The
+minimum of both is 0 ps, so your input must not change before the clock
+edge at the block's registers, and the block's outputs do not change before
+it either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, functional
+     - Output delay, functional
+     - Input and output delay, scan shift
+   * - cw_valid, cw_data, cw_last, cw_ready
+     - core_clk
+     - 380 ps
+     - 380 ps
+     - 3.0 ns
+   * - dec_valid, dec_data, dec_last, dec_ready
+     - core_clk
+     - 420 ps
+     - 420 ps
+     - 3.0 ns
+   * - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata, reg_irq
+     - fab_clk
+     - 2.0 ns
+     - 2.0 ns
+     - 3.0 ns
+   * - scan_in[14:0], scan_out[14:0]
+     - core_clk
+     - 0 ps, at most 941 ps to the first flop
+     - false path
+     - 3.0 ns
+   * - scan_in[15], scan_out[15]
+     - fab_clk
+     - 0 ps, at most 941 ps to the first flop
+     - false path
+     - 3.0 ns
+
+Every port was timed with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+scan_en and test_mode are held at a constant in each mode and have no
+budget. Change them only while the clocks are stopped, because no
+constraint times the paths that they start.
+
+Timing models
+-------------
+
+The Liberty models are written from the routed layout of run 03 with the
+functional constraints (without their driving cells), one corner a file.
+``make check-lib`` compared their setup, hold, clock-to-output,
+combinational and minimum-period figures with the block's own timing at
+each corner on run 03, and all 1,370 of each corner agree within 1 ps but
+one. The fall hold of reg_req is 5.3 to 10.2 ps stricter in the models than
+in the block, which errs on the safe side for you.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Corner
+     - Minimum period, core_clk
+     - Minimum period, fab_clk
+   * - ``hotelier_bfd_slow.lib``
+     - SS, 0.63 V, 100 C
+     - 905.2 ps
+     - 593.6 ps
+   * - ``hotelier_bfd_typical.lib``
+     - TT, 0.70 V, 25 C
+     - 635.7 ps
+     - 435.9 ps
+   * - ``hotelier_bfd_fast.lib``
+     - FF, 0.77 V, 0 C
+     - 508.9 ps
+     - 346.7 ps
+
+The setup and hold arcs of the inputs include the block's derates (5% on
+cells and nets, 10% on the SRAM macros). Clock-to-output and combinational
+arcs are written without derates, so you apply your own 5% early and late
+derates to them. The models carry no clock uncertainty and no path exception, so you add your
+own uncertainty and set these exceptions yourself:
+
+* scan_out has clock-to-output arcs, although the functional constraints
+  make it a false path. Set it false in functional mode.
+* scan_in has a setup arc and no hold arc. Its hold in scan shift is yours
+  to meet (see Scan).
+* core_rst_n and fab_rst_n have a setup arc to their clock, which stands for
+  recovery, and no hold (removal) arc, besides the combinational arcs to the
+  outputs that they gate.
+* reg_wdata[31:8] have no arcs, because no register has a writable field
+  above bit 7.
+* scan_en and test_mode have no arcs.
+
+There are no scan shift models. In scan shift, time the ports with the
+budgets above against the shift constraints.
+
+Power
+-----
+
+The figure is from the run 03 sign-off, at the typical corner (TT, 0.70 V,
+25 C) with typical parasitics, in functional mode. Its activity comes from
+the testbench's workload run (``test=workload``, seed 1): 24 codewords sent
+back to back, with random error weights from 0 to 44, each corrected without
+a restore in 0 to 9 iterations, with FLIP_THRESHOLD 3, MAX_ITERATIONS 40,
+MAX_RESTARTS 8 and STALL_WINDOW 3. The clocks ran at 941 ps and 4 ns, and
+the run lasted 11,099.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (run 03)
+   * - SRAM macros (ten), of which 20.0 mW is the 2.0 mW stated for each
+     - 67.5 mW
+   * - Flip-flops
+     - 7.7 mW
+   * - Clock tree
+     - 3.6 mW
+   * - Combinational logic
+     - 4.9 mW
+   * - Total of one instance
+     - 83.7 mW (929 nJ over the run)
+   * - Leakage, included above
+     - 1.3 mW
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. A workload with restores, or with the iteration limit reached, was
+not measured.
+
+Scan
+----
+
+Every flip-flop but the four of the reset synchronizers is a scan
+flip-flop, stitched into 16 chains. The chains, their order and the
+inversion of every flop are listed in the scan description
+``hotelier_bfd.scan``, written from the routed database by
+``flow/scan_chains.tcl`` (``make scan-view``). Its header describes the
+format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - 941 ps and 4.0 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns both
+   * - capture
+     - 0
+     - 1
+     - not constrained
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Leaves scan_out inverted
+   * - 0 to 14
+     - core_clk, rising edge
+     - 414, or 415 for chains 2, 5, 8, 11 and 14
+     - chains 2, 5, 8, 11 and 14
+   * - 15
+     - fab_clk, rising edge
+     - 57
+     - yes
+
+The block holds 6,272 scan flip-flops. The reset synchronizers and the ten
+SRAMs are not scanned. Hold core_rst_n and fab_rst_n high through shift and
+capture, so that the synchronizers hold 1. An SRAM's read data at capture
+come from its last read during shift. Only the functional and shift modes
+are constrained, so capture at the shift rate unless you time capture
+yourself.
+
+You can connect the four instances in one of two ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hookup
+     - Chains at the top
+     - Longest chain
+     - Shift of one load at 100 MHz
+   * - Every instance on scan ports of its own
+     - 64 (60 on core_clk, 4 on fab_clk)
+     - 415
+     - 4.15 us
+   * - Chain i of the four instances in series
+     - 16 (15 on core_clk, 1 on fab_clk)
+     - 1,660
+     - 16.6 us
+
+Keep core_clk chains and fab_clk chains apart, as the block does. When you
+put instances in series, place a lockup latch between one instance's
+scan_out and the next one's scan_in. Each instance has a clock tree of its
+own, and the models have no hold arc on scan_in, so nothing else makes sure
+that the shift between instances meets hold. A chain in series leaves
+scan_out inverted when an odd number of its parts do.
+
+The capture test (``make scan-capture``) loads every chain of the routed
+netlist of run 03 in simulation, captures once and unloads, and compares
+every flop and output with a second copy of the netlist loaded directly
+through its scan inputs. It passed 4 patterns with all 6,272 flops and 181
+outputs compared. No ATPG tool is installed, so no test patterns were
+generated and no fault coverage figure is given.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/flow/views``.
+``make views`` writes the views of the routed block into
+``build/flow/views``. ``make handoff`` copies those that you read without
+running the flow into ``views/``, where they are committed, and every whole
+sign-off compares the committed copies with freshly built ones.
 
 .. list-table::
    :header-rows: 1
@@ -17,91 +417,48 @@ Hand-off views
    * - View
      - File
      - Notes
-   * - Layout
-     - ``hotelier_bfd.gds``
-     - merged with the kit's cell layouts; the fake SRAMs are empty cells
    * - Abstract
-     - ``hotelier_bfd.lef``
-     - pins on M4 and M5, power pins on M9, obstructions up to M7
-   * - Timing
-     - ``hotelier_bfd_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - each written in a session of its own, from constraints without driving cells
+     - ``views/hotelier_bfd.lef``
+     - pins on M4 and M5, supply pins on M9, obstructions on M1 to M9
+   * - Timing models
+     - ``views/hotelier_bfd_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - see Timing models
+   * - Constraints
+     - ``views/hotelier_bfd_func.sdc``, ``views/hotelier_bfd_shift.sdc``
+     - the block's constraints of both modes, which read the sign-off
+       command's ``sdc.tcl`` for the mean clock arrival
+   * - Scan description
+     - ``views/hotelier_bfd.scan``
+     - chains, flops, modes, unscanned state
+   * - Layout
+     - ``build/flow/views/hotelier_bfd.gds``
+     - merged with the kit's cell layouts, the SRAMs as empty cells
    * - Netlist
-     - ``hotelier_bfd.v``
+     - ``build/flow/views/hotelier_bfd.v``
      - the routed netlist with scan, clock tree and repair buffers
    * - Parasitics
-     - ``hotelier_bfd_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``build/flow/views/hotelier_bfd_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted from the routed layout
-   * - Constraints
-     - ``hotelier_bfd.sdc``
-     - the functional constraints; ``constraints/shift.sdc`` holds scan shift
+   * - Constraints as read on the layout
+     - ``build/flow/views/hotelier_bfd.sdc``
+     - the functional constraints with the mean clock arrival resolved to a
+       reference pin
 
-The SRAM macros have only a typical timing view. Every timing figure of the
-block, and the Liberty views, derate them by 10% and are estimates until a
-characterized memory view exists.
+The layout, netlist and parasitics are too large to commit. ``make
+release-manifest`` records their sizes and SHA-256 sums.
 
-Clocks and resets
------------------
+Estimates
+---------
 
-core_clk (941 ps) enters on the south edge and fab_clk (4 ns) on the north
-edge. They are asynchronous to each other, and every path between them is
-bounded by a maximum delay in the block's constraints. You must not time the
-two clocks together at the level above. Each reset is asserted
-asynchronously and released inside the block through its own synchronizer,
-so you can drive core_rst_n and fab_rst_n from any source that meets the
-minimum lengths of the interface description (32 core_clk cycles and 8
-fab_clk cycles, with the clocks running).
+The SRAM macros have only a typical timing view, which stands in at every
+corner with a 10% derate, and their power is only what their Liberty and
+the 2.0 mW stated for each give. These figures rest on them and are
+estimates until characterized memory views exist.
 
-Ports and budgets
------------------
-
-The codeword input is on the west edge and the decoded output on the east
-edge, so a chain of blocks can abut the channel buffer on one side and the
-host buffer on the other. The register port, the interrupt and fab_clk are
-on the north edge. The block was closed with these budgets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Input delay
-     - Output delay
-     - Clock
-   * - cw_*
-     - 380 ps
-     - 380 ps
-     - core_clk
-   * - dec_*
-     - 420 ps
-     - 420 ps
-     - core_clk
-   * - reg_*
-     - 2.0 ns
-     - 2.0 ns
-     - fab_clk
-   * - all ports in scan shift
-     - 3.0 ns
-     - 3.0 ns
-     - both, at 100 MHz
-
-Every port was timed with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
-Delays count from the mean clock arrival at the block's registers, so the
-level above balances its clock to the block's insertion delay, which
-``flow/clock_report.tcl`` reports from the routed database.
-
-Test
-----
-
-scan_en and test_mode must be 0 in functional operation. In scan shift both
-are 1 and both clocks run at 100 MHz. scan_in[i] and scan_out[i] form chain
-``i``. Chains 0 to 14 are clocked by core_clk and chain 15 by fab_clk.
-The reset synchronizers are not scanned.
-
-Power
------
-
-The block has one supply pair, VDD and VSS, with pins on M9. The static
-IR-drop limit of 3% applies to the block and the level above together,
-because their drops add. Measured at its own M9 pins on the workload, the
-block drops 1.17% (8.2 mV, an estimate, run 02 in runs/), which leaves
-1.83% of the supply to the grid above it.
+* The setup arcs of every cw_data bit, at every corner, which end at the
+  channel SRAMs' write data. At the typical and fast corners, also the hold
+  arcs of some cw_data bits and of cw_valid.
+* The block's core_clk slack on every path that starts or ends at an SRAM.
+* The power, of which the SRAMs take 67.5 of 83.7 mW.
+* The IR drop, whose worst points lie at the oscillation-counter SRAMs, and
+  so the share left to the level above.
