@@ -26,10 +26,11 @@ $(CAPTURE_SCAN): private THREADS := $(CAPTURE_THREADS)
 # One capture of each clock from a state loaded through every chain, compared flop by flop
 # with a second copy of the netlist set to the same state through its SI pins
 # Each memory's read data are set to the same random word in both copies, so no flop is masked.
-# The test was seen to fail on a copy of the routed netlist with flops 10 and 11 of chain 3
-# swapped in the chain (the SI pins of flops 10 to 12 rewired, lengths unchanged), given as
-# CAPTURE_NETLIST, with "CAPTURE FAIL: 7 failures in 4 patterns". The two swapped flops and the
-# syndrome write-data flops that they feed gave 16 mismatches in chains 0, 1, 3, 4, 5, 6 and 8.
+# The test fails on a copy of the routed netlist with flops 10 and 11 of chain 3 swapped in the
+# chain (tests/faults/swap_chain_flops.py rewires the SI pins of flops 10 to 12, lengths unchanged),
+# given as CAPTURE_NETLIST: on the layout of run 03 it gave "CAPTURE FAIL: 8 failures in 4
+# patterns", with 24 mismatches in chains 0, 3, 4, 5, 6, 7, 8 and 10. Every whole sign-off plants
+# that fault again.
 scan-capture: $(CAPTURE_BUILD)/capture.log
 	@grep -E '^(CAPTURE|Capture)' $<
 

@@ -117,3 +117,10 @@ patch = "tests/faults/held_scan_flop.patch"
 command = "make ci-scan FLOW_BUILD=build/flow -o build/flow/3_1_global_place.odb THREADS=1 CI_THREADS=1"
 says = "SCAN FAIL: 1 of 16 chains"
 needs = ["build/flow/3_1_global_place.odb", "build/flow/3_2_scan_stitch.odb"]
+
+[[fault]]
+name = "swapped_chain_flops"
+build = "make build/capture/netlist/6_final.v -o build/flow/6_final.odb CAPTURE_THREADS=2 && python3 tests/faults/swap_chain_flops.py build/capture/netlist/6_final.v build/capture_fault/netlist/6_final.v"
+command = "make scan-capture CAPTURE_BUILD=build/capture_fault CAPTURE_NETLIST=build/capture_fault/netlist/6_final.v CAPTURE_THREADS=2 -o build/flow/6_final.odb -o build/flow/views/hotelier_bfd.scan"
+says = "CAPTURE FAIL"
+needs = ["build/flow/6_final.odb", "build/flow/views/hotelier_bfd.scan", "build/capture/netlist/6_final.v"]
