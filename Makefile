@@ -186,6 +186,7 @@ signoff-own: final
 pictures: $(B)/final.png $(B)/congestion.png
 	convert $(B)/final.png -resize 480x -colors 32 PNG8:runs/layout.png
 	convert $(B)/congestion.png -resize 640x -colors 64 PNG8:runs/congestion.png
+	python3 scripts/label_picture.py $(B)/final.png $(B)/6_final.def runs/layout_labeled.png
 
 # Regression, proofs, scan capture, views and path reports
 -include tools/regress.mk tools/mutants.mk tools/capture.mk
