@@ -179,7 +179,7 @@ signoff-run: signoff-files
 signoff-own: final
 	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final
 	$(MAKE) ci-utilization ci-latency xcheck
-	$(MAKE) check-lef check-lib scan-capture
+	$(MAKE) check-lef check-lib check-pin-map scan-capture
 	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(B)/6_final_$(corner).log)
 
 # Pictures for runs/, scaled down from the flow's own
@@ -191,6 +191,14 @@ pictures: $(B)/final.png $(B)/congestion.png
 # Regression, proofs, scan capture, views and path reports
 -include tools/regress.mk tools/mutants.mk tools/capture.mk
 -include checks/capture.mk checks/views.mk checks/paths.mk checks/faults.mk
+
+# Pin map of the integration notes, generated from the routed DEF and the constraints
+.PHONY: pin-map check-pin-map
+pin-map: $(B)/6_final.def constraints/func.sdc scripts/pin_map.py
+	python3 scripts/pin_map.py --def $(B)/6_final.def
+
+check-pin-map: $(B)/6_final.def constraints/func.sdc scripts/pin_map.py
+	python3 scripts/pin_map.py --def $(B)/6_final.def --check
 
 # The sign-off compares the committed hand-off views with freshly built ones
 signoff-files: $(addprefix $(V)/,$(HANDOFF_VIEWS))
