@@ -24,9 +24,9 @@ include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
-.PHONY: ci-slvt ci-utilization ci-latency ci-scan
+.PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff
 
-ci: ci-code-table ci-function ci-flow ci-equiv ci-early ci-own-checks
+ci: ci-code-table ci-function ci-flow ci-equiv ci-early ci-own-checks ci-handoff
 	@echo "ci: all checks passed"
 
 # Code table
@@ -104,4 +104,13 @@ $(CI_BUILD)/scan/cells.v: checks/cell_models.py
 	@test -n "$(CI_CELL_MODELS)" || { echo "FAIL: no cell models of the kit under FLOW_HOME"; false; }
 	@python3 checks/cell_models.py --out $@ $(CI_CELL_MODELS)
 
+# Hand-off views of the routed layout
+# The flow runs on to the final layout and its views. The committed views must equal the
+# built ones, and the scan description, abstract, timing models and pin map must pass their
+# checks and the capture test.
+ci-handoff: views signoff-files
+	$(MAKE) check-lef check-lib check-pin-map scan-capture
+	$(call signoff_partial,--only rebuilt,$(CI_BUILD)/rebuilt)
+
 .DEFAULT_GOAL := $(checks_default_goal)
+
