@@ -370,7 +370,7 @@ Lane count
 
 The design is built with 128 lanes, one block column a cycle. The first
 full synthesis gave 34,412 cells at 128 lanes, and the placed and routed
-block holds 40,976 cells (run 02 in runs/). A 64-lane variant was not
+block holds 40,322 cells (run 03 in runs/). A 64-lane variant was not
 built. It would keep the register file, the rotators and the restart
 controller and halve only the lanes, so its count would lie further below
 the estimate of 50,000 than the 128-lane count does. 128 lanes is
@@ -405,10 +405,10 @@ place of DFFHQNx1 at 0.292 um2), plus the 3,130 um2 of the ten macros, at
      - north-west, side by side
      - a 128-bit copy path only
    * - Flip lanes
-     - band from y = 44.8 to 53.7 um above the SRAM row
+     - band from y = 46.76 to 56.43 um, 11 um above the SRAM row
      - next to their SRAM data
    * - Syndrome register file
-     - band from y = 53.7 to 78.3 um, on top of the lanes
+     - band from y = 56.43 to 82.89 um, on top of the lanes
      - the read, rotate, flip, rotate-back and write loop
    * - Rotators, sequencer, restart controller
      - placed by the tool around the two bands
@@ -417,9 +417,12 @@ place of DFFHQNx1 at 0.292 um2), plus the 3,130 um2 of the ten macros, at
      - north, below the register pins
      -
 
-Each band spans the datapath from x = 30.9 to 135.4 um and takes its height
-from its own cell area at 70% density. Both regions are inclusive, so the
-rotators and other cells also use them. The trial global route of the first
+Each band spans the datapath from x = 30.88 to 135.42 um and takes its
+height from its own cell area at 65% density. Both regions are inclusive, so
+the rotators and other cells also use them. The figures are those of run 03.
+At 70% density and with 9 um under the lanes, the bands' edges overflowed in
+global routing, because the scan flip-flops' M2 obstructions leave the
+bands' horizontal traffic to M4 and M6 (run 03 in runs/). The trial global route of the first
 netlist showed no overflow in the datapath bands with the straight bit
 order, so the two-dimensional bit arrangement was not needed (run 01).
 
@@ -432,9 +435,11 @@ north edge, and core_clk, core_rst_n and the test ports on the south edge,
 in the gap between the two SRAM groups. Signal pins are on M4 and M5.
 
 The power grid has M1 and M2 rails, straps on M5 (0.12 um every 2.7 um), M6
-(0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), and M8 and M9 (1.6 um
+(0.288 um every 10.8 um), M7 (0.544 um every 10.8 um), and M8 and M9 (1.6 um
 every 10.8 um), with the block's VDD and VSS pins on M9. Signals route on M1
-to M7. The static IR drop is held to 3% with 2.0 mW taken for every SRAM.
+to M7. The static IR drop is held to 3% with 2.0 mW taken for every SRAM,
+and was 1.76% in run 03. Global routing holds back 25% of the tracks on M2
+and M3, 20% on M4 and 15% on M5 to M7, and placement sees the same reserve.
 
 Clock tree
 ~~~~~~~~~~
