@@ -1,0 +1,26 @@
+Regression of the testbench
+===========================
+
+``make regress`` runs the top-level testbench in its regression mode
+(``+test=regress``) on the RTL, over seeds 101 to 196 with 2,000 frames
+each, three seeds at a time in single-threaded simulator processes. Every
+frame is drawn for one outcome, with a working set (FLIP_THRESHOLD,
+MAX_ITERATIONS, MAX_RESTARTS, STALL_WINDOW) and a range of error weights
+that the reference model shows to lead there. The classes are correction by
+bit flipping alone, correction only through restores and pin patterns, the
+iteration limit, the trial limit (ending as stalled), framing errors, and
+random settings over the whole range of every register. Frames follow one
+another with random gaps on cw_valid and random back-pressure on dec_ready.
+Every data beat and every status beat is compared bit-exact with the
+reference model. A seed fails on any mismatch, any other error, an early
+end or a nonzero exit status.
+
+The run below was made on the frozen RTL at the commit that added this
+record, in 24 min 54 s of wall time. It decoded 176,646 codewords and
+15,354 framing frames with no mismatch. Iteration counts up to 255 and 8
+restores were reached. A frame lands in the column of the outcome that the
+design gave, which the model gave too, and in the row of the class it was
+drawn for. A class aims at an outcome but does not force it, so some frames
+of a class end elsewhere.
+
+.. include:: regression_summary.rst
