@@ -35,8 +35,19 @@ SRAM macros' typical-only views are estimates.
      - 266 tracks, 0.3% of the die
      - 0 router violations, DRC deck clean
      - 40,966 cells, 59.9% utilization, die 16,195 um2
+   * - 03 closure
+     - fa978da
+     - routed, ECO, GDS, views, whole sign-off
+     - +50.5 ps (sign-off)
+     - 0
+     - +11.1 ps (sign-off)
+     - 60 tracks on 60 gcell edges, over the reserve only
+     - 0 router violations, DRC deck clean
+     - 40,322 cells, 60.3% utilization, die 16,195 um2
 
-Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``. The
-sign-off figures of run 02 stand in ``signoff.csv``. ``layout.png`` and
+Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
+``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
+``03_paths/``, and ``regression.rst``. The sign-off figures of run 03 stand
+in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own
-pictures of run 02.
+pictures of run 03.
