@@ -6,40 +6,49 @@ controller: a backtracking bit-flip decoder for a fixed quasi-cyclic code of
 9,216 bits (72 block columns, 8 block rows, 128-bit circulants, column weight
 4) that carries 8,192 data bits. It is built as a flat hard macro in ASAP7
 with ten 128 x 64 SRAM macros, 128 flip lanes and a core clock of 941 ps at
-the slow corner. The last whole sign-off run gave
-SIGNOFF PASS (run 02 in [runs/](runs/runs.rst)). The figures below name the
-run that made them.
+the slow corner. The figures below come from run 03 in
+[runs/](runs/runs.rst), whose record names its commit. What is closed and
+what is open is listed at the end of the table.
 
-<img src="runs/layout.png" alt="Layout of the block" width="360">
+<img src="runs/layout_labeled.png" alt="Layout of the block, with each SRAM macro named by its memory and the lane and register-file regions outlined" width="540">
 
 Targets
 -------
 
-Figures are from run 02 (commit ecb81c0 for the layout, sign-off at the
-commit that recorded `runs/signoff.csv`) unless the row says otherwise.
-Figures that rest on the SRAM macros' typical-only views are estimates.
+Sign-off figures are from the whole sign-off of run 03. Port and crossing
+slacks are from `make paths` on the same layout, which reads the final
+stage's own extraction and gives the worst path of each group
+([runs/03_critical_paths.rst](runs/03_critical_paths.rst)). Figures that rest
+on the SRAM macros' typical-only views are estimates.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 03) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 28 ps, 5% OCV | setup slack +29.8 ps (estimate) | sign-off slack |
-| Hold at FF | uncertainty 8 ps | hold slack +10.9 ps | sign-off slack |
-| Fabric clock | 4.0 ns, setup uncertainty 120 ps | met in both modes | sign-off slack |
-| Codeword stream | 380 ps in and out | met | sign-off sdc, slack |
-| Decoded stream | 420 ps in and out | met | sign-off sdc, slack |
-| Register port | 2.0 ns in and out | met | sign-off sdc, slack |
-| Scan shift | 100 MHz, 3.0 ns port budgets | met, 16 chains shift | sign-off slack, `make ci-scan` |
-| Starting utilization | 56% | 56.0% (59.9% after routing) | floorplan check, sign-off placement |
-| Outline | about 1.4:1 | die 149.6 x 108.3 um, core 145.3 x 104.0 um | sign-off placement |
-| SLVT share | at most 28% of cells | 5.3% | `make ci-slvt CI_STAGE=6_final` |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 28 ps, 5% OCV | setup slack +50.5 ps (estimate) | sign-off slack |
+| Hold at FF | uncertainty 8 ps | hold slack +11.1 ps | sign-off slack |
+| Fabric clock | 4.0 ns, setup uncertainty 120 ps | setup slack +1,480.8 ps, hold +15.6 ps | `make paths` |
+| Codeword stream | 380 ps in and out | inputs +84.5 ps, outputs +167.2 ps | `make paths` |
+| Decoded stream | 420 ps in and out | inputs +59.9 ps, outputs +164.7 ps | `make paths` |
+| Register port | 2.0 ns in and out | inputs +1,480.8 ps, outputs +1,676.4 ps | `make paths` |
+| Clock crossings | one core_clk period | core to fabric +729.1 ps, fabric to core +237.9 ps | `make paths` |
+| Scan shift | 100 MHz, 3.0 ns port budgets | setup slack +3.60 ns, hold +11.1 ps, 16 chains shift | sign-off slack, `make ci-scan` |
+| Scan capture | every flop captures its next state | 4 patterns, 6,272 flops and 181 outputs compared, no mismatch | `make scan-capture` |
+| Starting utilization | 56% | 56.0% (60.3% after routing) | floorplan check, sign-off placement |
+| Outline | about 1.4:1, die at most 16,196 um2 | die 149.58 x 108.27 um (16,195 um2), core 145.26 x 103.95 um | sign-off placement |
+| SLVT share | at most 28% of cells | 7.9% | `make ci-slvt CI_STAGE=6_final` |
 | Routing layers | signals M1 to M7 | no signal above M7 | sign-off routing |
-| Static IR drop | 3% per rail, 2.0 mW per SRAM | 1.17% (estimate) | sign-off ir |
+| Static IR drop | 3% per rail, 2.0 mW per SRAM | 1.76% (estimate) | sign-off ir |
 | Issue to syndrome update | at most 7 cycles | 6 cycles | `make ci-latency` |
 | Iteration at 128 lanes | at most 79 cycles | 79 cycles | workload run, `FIGURE iteration_cycles` |
-| Cells | about 50,000 | 34,409 synthesized, 40,966 placed | sign-off size, placement |
+| Cells | about 50,000 | 34,409 synthesized, 40,322 placed | sign-off size, placement |
 | SRAM macros | ten, 128 x 64 | ten | sign-off macros |
 | Register file region | abutting the lanes | storage flops in their region, regions abut | floorplan check |
 | Testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30 and 18 of 20 | sign-off coverage, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, own checks pass | `make signoff` on a clean clone of 7a0a7b4, run 02 |
+| Regression | | 192,000 frames on 96 seeds, no mismatch with the model | `make regress`, [runs/regression.rst](runs/regression.rst) |
+| Global route | no overflow | 60 tracks over the reserve on 60 gcell edges (open) | [runs/03_closure.rst](runs/03_closure.rst) |
+| Sign-off | SIGNOFF PASS | see runs/runs.rst | `make signoff` |
+
+Open: global-route overflow of 60 tracks at the west end of the bands,
+which detailed routing clears. Closed: every other row above.
 
 There is one level, so no flat timing across a hierarchy is run. The block
 is one of four in the controller, and its share of the 3% IR-drop limit at
@@ -64,11 +73,17 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: code table proof, sign-off function checks, flow through scan stitching with its checks, equivalence of the stitched netlist with the RTL, early sign-off, and the own checks |
+| `make ci` | the test command: code table proof, sign-off function checks, flow through scan stitching with its checks, equivalence of the stitched netlist with the RTL, early sign-off, the own checks, and the flow on to the hand-off views with their checks and the scan capture test |
 | `make synth`, `floorplan`, `place`, `groute` | the flow by stage, each redone only when its inputs change |
 | `make route`, `make final` | clock tree, routing, fill, ECO and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the whole flow from a clean build, the sign-off command and the own checks |
+| `make handoff` | copies the views that the level above reads into `views/` |
+| `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the timing models and the pin map against the routed layout |
+| `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
+| `make paths` | the worst path of each timing group and the near-critical endpoints |
+| `make regress` | the testbench over 96 seeds of 2,000 frames against the reference model |
+| `make mutant-proofs` | equivalence proofs of the mutants that no test can show |
 | `make pictures` | the pictures in runs/, scaled with ImageMagick |
 
 | Folder | Content |
