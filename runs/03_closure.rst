@@ -80,9 +80,18 @@ nets cross that line: the suspect scan's counters and found-lane bits
 checkpoint copy path (64) and the first oscillation SRAM (61), with the
 lanes' own traffic. At the crossing the route guides give 9 to 10 nets on
 M4 and 7 on M6 in each 0.57 um gcell, against about 9 and 7 tracks after
-the reserve, and 1 to 5 on M2. The floorplan's larger change, moving the
-six 1R1W SRAMs to the east and west edges so that the datapath gets the
-core's full height, was not tried. Global-route overflow stays open.
+the reserve, and 1 to 5 on M2. The floorplan's larger change, moving the six 1R1W SRAMs to the edges, was
+tried on a branch of its own and judged at global route. The best of eight
+arrangements, with the six SRAMs in three columns at the east edge and the
+lane region reaching across their channel, gave 88 tracks on 85 edges, with
+setup +31.4 ps and hold +12.3 ps after global route, and routed without a
+violation. With the SRAMs at an edge their data enter the bands
+horizontally, the direction that the scan flip-flops leave short, and what
+overflow was left moved to the register file's north edge under the
+checkpoint SRAM, where the shortened north stretch crowds the weight unit,
+the registers and the register port. Since 88 against 60 lies within the
+spread of one placement to the next, the change gains nothing that the
+counts can show, and it was not adopted. Global-route overflow stays open.
 
 Detailed routing left 3 violations (M5 end-of-line spacing between two
 nets at (58.0, 8.4) um), which the ECO rounds cleared. The final layout
