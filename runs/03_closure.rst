@@ -143,16 +143,33 @@ the reserves lengthened the wires by 6%.
 Sign-off
 --------
 
+``signoff run signoff/hotelier_bfd.toml --record`` on this layout took
+about 18 minutes with 6 jobs and wrote ``signoff.csv``. Excerpt:
+
 ::
 
+   PASS  rebuilt      7 of 7 items passed
    PASS  placement    4 of 4 items passed
-   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
    PASS  slack        42 of 42 items passed
    PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
    PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  faults       4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       5 of 5 items passed
+   figures: synth_cells=34409 die_area_um2=16195 cell_area_um2=5900.9
+            wire_length_um=5.0821e+05 power_mw=83.704
+            setup_slack_ns=0.050455 hold_slack_ns=0.011077
+   SIGNOFF PASS hotelier_bfd: 30 passed; not applicable: frozen, antenna, levels, record
+
+The five [[fault]] entries (a storage flop out of its region, a late
+syndrome row stage, a cut and a held scan chain, two swapped chain flops)
+were each caught by their own check. Clock skew was 33.5 ps with a mean
+core_clk arrival of 166.8 ps at SS, and port skew 14.5 ps.
 
 Left open
 ---------

@@ -1,16 +1,16 @@
 name,figure,value
 hotelier_bfd,bench_cycles,11747
 hotelier_bfd,bench_iteration_cycles,79
-hotelier_bfd,cell_area_um2,5836.4
+hotelier_bfd,cell_area_um2,5900.91
 hotelier_bfd,core_area_um2,15099.8
 hotelier_bfd,die_area_um2,16195
 hotelier_bfd,excepted_endpoints,436
 hotelier_bfd,exceptions,23
-hotelier_bfd,hold_slack_ns,0.010913
+hotelier_bfd,hold_slack_ns,0.011077
 hotelier_bfd,max_delays_ns,14.941
 hotelier_bfd,period_ns,0.941
-hotelier_bfd,power_mw,83.2925
-hotelier_bfd,setup_slack_ns,0.029828
+hotelier_bfd,power_mw,83.7037
+hotelier_bfd,setup_slack_ns,0.050455
 hotelier_bfd,synth_cells,34409
 hotelier_bfd,timed_endpoints,27006
-hotelier_bfd,wire_length_um,480888
+hotelier_bfd,wire_length_um,508214
