@@ -6,9 +6,11 @@ controller: a backtracking bit-flip decoder for a fixed quasi-cyclic code of
 9,216 bits (72 block columns, 8 block rows, 128-bit circulants, column weight
 4) that carries 8,192 data bits. It is built as a flat hard macro in ASAP7
 with ten 128 x 64 SRAM macros, 128 flip lanes and a core clock of 941 ps at
-the slow corner. The figures below come from run 03 in
-[runs/](runs/runs.rst), whose record names its commit. What is closed and
-what is open is listed at the end of the table.
+the slow corner. This is release 1.0 ([doc/releases.rst](doc/releases.rst)):
+the layout of run 03 ([runs/](runs/runs.rst)), built by the flow of commit
+fa978da from the RTL frozen at 16a660c, with SIGNOFF PASS from `signoff run
+--release` and from `make signoff` on a clean clone. The figures below come
+from run 03. What is closed and what is open is listed under the table.
 
 <img src="runs/layout_labeled.png" alt="Layout of the block, with each SRAM macro named by its memory and the lane and register-file regions outlined" width="540">
 
@@ -45,10 +47,13 @@ on the SRAM macros' typical-only views are estimates.
 | Testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30 and 18 of 20 | sign-off coverage, mutants |
 | Regression | | 192,000 frames on 96 seeds, no mismatch with the model | `make regress`, [runs/regression.rst](runs/regression.rst) |
 | Global route | no overflow | 60 tracks over the reserve on 60 gcell edges (open) | [runs/03_closure.rst](runs/03_closure.rst) |
-| Sign-off | SIGNOFF PASS | see runs/runs.rst | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars, own checks pass | `signoff run --release`, `make signoff` on a clean clone |
 
-Open: global-route overflow of 60 tracks at the west end of the bands,
-which detailed routing clears. Closed: every other row above.
+Open: global routing ends with 60 tracks over its reserve at the west end
+of the bands, which detailed routing clears (run 03 has no router
+violation). The SRAM macros have typical views only, so every figure that
+rests on them is an estimate. No ATPG tool is installed, so no fault
+coverage is given. Closed: every other row above.
 
 There is one level, so no flat timing across a hierarchy is run. The block
 is one of four in the controller, and its share of the 3% IR-drop limit at
@@ -98,6 +103,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
+| `views/` | the committed hand-off views: abstract, timing models, constraints, scan description |
 | `runs/` | the table of runs, records and pictures |
 
 The documents start at [doc/specification.rst](doc/specification.rst).
