@@ -65,24 +65,52 @@ suspect-scan cases. All twelve runs pass in 2.5 s of simulation. Coverage
 is 100% of the RTL's lines and branches. Of the drawn mutants, 29 of 30 over
 all modules and 18 of 20 in control logic are caught.
 
-Three mutants survive. Each was read against the RTL, and none was proved
-unobservable by a tool.
+Three mutants survive. A reading of the RTL finds that no port can show any
+of them, so no test was added for them. ``make mutant-proofs`` applies each
+patch in ``tests/mutants`` to a copy of the RTL and proves the mutated unit
+equal to the unchanged one from a reset of two cycles. A unit holds the
+module with the mutant and the modules that read the changed signals, wired
+as in the top (``tests/mutants/bfd_*_unit.sv``). Every other input of the
+unit is free, so equality at its ports carries over to the ports of the top.
+The figures in the table are from ``make mutant-proofs`` at the commit that
+added the proofs. Two mutants are neither killed nor proved, and remain
+weaknesses of the testbench.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - ``slot_group_s1[8]`` stuck at 0 in the suspect scan's lane select
-     - the term is used only when the first bit found lies in the third
-       group, which cannot happen while an earlier group holds a hit
-   * - ``stop`` removed from the sequencer's ``kill``
-     - the two columns issued at the final boundary still write their flips,
-       but the unload unit reads those columns at the same edge and gets the
-       old words, and the syndrome is cleared at the next load
+     - Outcome
+   * - ``slot_group_s1[8]`` stuck at 0 in the suspect scan's lane of the
+       first bit found for count 3, at position 21 (``scan_lane_group``)
+     - the first bit found lies in the third group only if the first two
+       groups hold no hit, which cannot happen, because stage S2 reads the
+       counters that stage S1 read one cycle earlier
+     - proved in the lanes and restart controller: EQUIVALENT (exit status
+       0) after 652 s
    * - ``sample`` on every drain cycle of the sequencer
+       (``sched_sample_drain``)
      - the extra samples are overwritten before the boundary, or reach the
        weight only after the decision has used it
+     - weakness: the proof in the sequencer, syndrome weight and restart
+       controller ends undecided (exit status 2) after 1,417 s, because
+       the count registers of the two designs differ between boundaries
+   * - ``stop`` removed from the sequencer's ``kill``
+       (``sched_kill_stop``)
+     - the two columns issued at the final boundary still write their flips,
+       but the unload unit reads those columns at the same edge and gets the
+       old words, and the next load rewrites every column and clears the
+       syndrome
+     - weakness: no proof was run, because the mutant changes the writes to
+       the decision and counter memories, which the equivalence checker
+       compares at the macro pins
+
+The unit proof is seen to fail on a mutant that the unit's ports can show.
+With the same bit stuck in the lane of the third bit found, which is used
+when the first two groups hold one hit each, the same make rule on a scratch
+patch ends NOT-EQUIVALENT (exit status 1) after 753 s, with the difference
+on ``counter_write``.
 
 Other checks
 ------------
@@ -119,3 +147,12 @@ the netlist. Counter wrap and iteration counts above 135 are not reached.
 The scan shift simulation has no delays and covers shift only, not capture.
 Equivalence is proved with scan_en held at 0 and without judging the clock
 crossings, which the sign-off crossing check covers structurally.
+
+The mutant proofs hold at the ports of their units and rely on the top
+connecting the units' modules as the unit files do. No test or proof covers
+the two surviving mutants of the sequencer, ``sample`` on every drain cycle
+and ``stop`` removed from ``kill``. Each patch in ``tests/mutants`` restates
+a surviving mutant by hand and was not compared with the sign-off's mutant
+list. The proof covers the stuck bit in the lane of the first bit found, and
+no test checks the same bit in the lane of the third bit found, where the
+unit proof shows a difference.
