@@ -138,21 +138,117 @@ Other checks
    * - Equivalence
      - ``make ci-equiv``
      - the stitched netlist is proved equal to the RTL with scan_en at 0
+   * - Scan capture
+     - ``make scan-capture``
+     - on the routed netlist, 4 patterns loaded through all 16 chains,
+       captured once on each clock and unloaded, with all 6,272 flops and
+       181 outputs equal to the next state of a second copy of the netlist;
+       a netlist with two chain flops swapped fails
+   * - Regression
+     - ``make regress``
+     - 192,000 frames on 96 seeds over every outcome and error weight,
+       no mismatch with the reference model (runs/regression.rst)
+   * - Mutant proofs
+     - ``make mutant-proofs``
+     - the proofs of the surviving mutants above; the target fails while one
+       proof is undecided
+
+Proof gaps of the rtl check
+---------------------------
+
+The sign-off rtl check proves 19,982 of its 20,165 compare points on the
+layout of run 03. The other 183 are register next states that the prover
+leaves undecided. They rest on 64 random runs of 20,000 cycles, which show
+no difference. ``points.txt`` in the check's folder lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Points
+     - Cause
+   * - u_weight
+     - ``group_count_q``, bits 0 to 4 of each of the 32 group counts
+     - 160
+     - 32-input popcount
+   * - u_unload
+     - ``part_count_q``, bits 0 to 4 of each of the four part counts
+     - 20
+     - 32-input popcount
+   * - u_weight
+     - ``part_count_q[15]`` and ``part_count_q[35]``
+     - 2
+     - sum of eight group counts, layout only
+   * - u_unload
+     - ``corrected[6]``
+     - 1
+     - running sum of the word counts, layout only
+
+The check reads the RTL with Yosys, which merges each ``bfd_adder_tree``
+into one sum of many operands and maps it to a carry-save tree of full
+adders. Synthesis builds the same sum as its own carry-save tree of adder
+cells. The two trees share no inner signal, so each count bit must be
+proved from the 32 inputs alone. For the low bits this needs more than the
+prover's limit of 3,000 conflicts per point. Bit 5, which is set only when
+all 32 inputs are set, is proved. With ten times the limit, 31 of the 183
+points were proved, no counterexample was found and 152 stayed open.
+
+The last three points are proved on the synthesized netlist. Repair during
+layout moves them over the limit. The equiv check proves the final netlist
+equal to the synthesized one, so the two checks together cover them. Their
+number changes with each layout, and run 02 reported 185.
+
+The registers keep their RTL names and polarity, so neither naming nor the
+register policy is the cause, and no register was moved, so a
+``[[retimed]]`` entry does not apply. The following were tried on the
+synthesized netlist alone, and none closes the gap without a change of the
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+     - Unproved points
+   * - current synthesis script
+     - 34,419
+     - 180
+   * - synthesis in its provable mode
+     - 34,544
+     - 180
+   * - partial sums of the adder trees kept
+     - 39,018
+     - 286
+   * - ``[[retimed]]`` entry for both ``group_count_q`` and
+       ``u_unload.part_count_q``
+     - 34,419
+     - 180
+
+The equivalence job of ``make ci-equiv``, run on the synthesized netlist
+with the synthesis stages as hints, proves it equal to the RTL with
+scan_en at 0 in 11 s, with registers not paired one to one. The 183 points
+therefore stay listed as a gap of the rtl check, not as a known difference.
 
 Not covered
 -----------
 
 The testbench does not check scan_out, which carries the chains only in
-the netlist. Counter wrap and iteration counts above 135 are not reached.
-The scan shift simulation has no delays and covers shift only, not capture.
-Equivalence is proved with scan_en held at 0 and without judging the clock
-crossings, which the sign-off crossing check covers structurally.
+the netlist. Counter wrap is not reached, and iteration counts above 135
+are reached only in the regression, not in the sign-off's bench runs. The
+scan shift and capture simulations have no delays, and capture is checked
+against the netlist itself, not against the RTL. Equivalence is proved
+with scan_en held at 0 and without judging the clock crossings, which the
+sign-off crossing check covers structurally.
 
 The mutant proofs hold at the ports of their units and rely on the top
 connecting the units' modules as the unit files do. No test or proof covers
 the two surviving mutants of the sequencer, ``sample`` on every drain cycle
 and ``stop`` removed from ``kill``. Each patch in ``tests/mutants`` restates
-a surviving mutant by hand and was not compared with the sign-off's mutant
-list. The proof covers the stuck bit in the lane of the first bit found, and
-no test checks the same bit in the lane of the third bit found, where the
-unit proof shows a difference.
+a surviving mutant by hand. For the suspect scan the sign-off's mutant list
+gives the file, the line, the level (0) and the register bit
+(``slot_group_s1[8]``, bit 3 of a 7-bit lane term), but neither the found
+index nor the bit position, so the patch assumes the first bit found and
+position 21. If the drawn mutant lies in the lane of the third bit found,
+it can be seen at the ports (the unit proof of that variant shows a
+difference) and the testbench misses it.
