@@ -6,7 +6,8 @@ TEST ?= workload
 SEED ?= 1
 START ?= x
 
-DESIGN_KEY = python3 -c 'import functools, json, sys; print("\n".join(functools.reduce(lambda v, k: v[k], sys.argv[1].split("."), json.load(open("design.json")))))'
+DESIGN_JSON ?= design.json
+DESIGN_KEY = python3 -c 'import functools, json, sys; print("\n".join(functools.reduce(lambda v, k: v[k], sys.argv[1].split("."), json.load(open("$(DESIGN_JSON)")))))'
 SIM_RTL ?= $(shell $(DESIGN_KEY) files)
 SIM_BENCH ?= $(shell $(DESIGN_KEY) bench.files)
 SIM_MODELS ?= models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv

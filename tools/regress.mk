@@ -9,7 +9,7 @@ REGRESS_BINARY := $(REGRESS_BUILD)/verilator/bfd_tb
 .PHONY: regress
 
 # Build the bench as the sign-off builds it, again only when a source changes
-$(REGRESS_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) design.json
+$(REGRESS_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(DESIGN_JSON)
 	@mkdir -p $(REGRESS_BUILD)
 	$(MAKE) --no-print-directory bench-build BENCH_BUILD=$(REGRESS_BUILD) SIM_THREADS=$(REGRESS_JOBS)
 
