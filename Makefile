@@ -190,6 +190,7 @@ pictures: $(B)/final.png $(B)/congestion.png
 
 # Regression, proofs, scan capture, views and path reports
 -include tools/regress.mk tools/mutants.mk tools/capture.mk
+include eco/eco.mk
 -include checks/capture.mk checks/views.mk checks/paths.mk checks/faults.mk
 
 # Pin map of the integration notes, generated from the routed DEF and the constraints
