@@ -7,7 +7,11 @@ include tools/bench.mk
 TOP := hotelier_bfd
 THREADS := 8
 FLOW_BUILD ?= build/flow
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# A build of the release 1.1 change sets FLOW_KIND=eco, which reads the patched design and takes the
+# frozen layout through the ECO stages in place of the layout flow.
+FLOW_KIND ?= layout
+FLOW_DESIGN := $(if $(filter eco,$(FLOW_KIND)),eco/design.json,design.json)
+RTL_FILES ?= $(if $(wildcard $(FLOW_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))'))
 B := $(FLOW_BUILD)
 export FLOW_BUILD
 export FLOW_NETLIST := $(B)/1_synth.v
@@ -40,6 +44,8 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+include eco/eco.mk
+
 # Synthesis
 $(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) constraints/func.sdc FORCE
 	$(inputs_hash)
@@ -65,6 +71,9 @@ $(B)/$(1).odb: $(B)/$(1).inputs
 	@grep -A3 -E '^(Setup|Hold|Utilization|Threshold|Scan|Chain|Swapped|Core|Pins|Region|Macros|Router|Took|Cells)' $(B)/$(1).log || true
 endef
 
+ifeq ($(FLOW_KIND),eco)
+include eco/flow.mk
+else
 $(eval $(call stage,2_1_floorplan,floorplan,$(B)/1_synth.v,flow/power_grid.tcl))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(B)/2_1_floorplan.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(B)/2_2_scan_swap.odb))
@@ -91,6 +100,7 @@ $(B)/6_1_eco.odb: $(B)/6_1_eco.inputs
 	@grep -A3 -E '^(Router|Cells)' $(B)/6_1_eco.log || true
 
 $(eval $(call stage,6_final,eco,$(B)/6_1_eco.odb))
+endif
 
 # Layout streams
 # KLayout reads a run-time copy of the platform's technology, and the LEFs by their full paths.
@@ -190,7 +200,6 @@ pictures: $(B)/final.png $(B)/congestion.png
 
 # Regression, proofs, scan capture, views and path reports
 -include tools/regress.mk tools/mutants.mk tools/capture.mk
-include eco/eco.mk
 -include checks/capture.mk checks/views.mk checks/paths.mk checks/faults.mk
 
 # Pin map of the integration notes, generated from the routed DEF and the constraints

@@ -1,0 +1,27 @@
+# ECO stages from the frozen routed layout
+# The ECO's last stage is saved as 6_final, so that the reports, streams and views of the
+# layout flow are built from it by the same rules.
+
+ECO_BASE ?= build/flow
+ECO_LEFS = $(call setting,$$cell_lefs $$macro_lefs)
+
+# Synthesis of the patched design needs the patched copy first
+$(RTL_FILES): $(ECO_SRC)/patched
+
+# Cones that changed between the frozen and the patched synthesis
+$(B)/7_0_eco_edits.tcl: $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/6_final.def flow/eco_cones.py
+	@echo "Finding the changed cones"
+	python3 flow/eco_cones.py $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/6_final.def \
+	    --lef $(ECO_LEFS) --out $@.new > $(B)/7_0_eco_edits.log 2>&1 || (cat $(B)/7_0_eco_edits.log; false)
+	@mv $@.new $@
+	@grep -E '^(Registers|Register|Output|Logic)' $(B)/7_0_eco_edits.log
+
+# Edits, placement of the new cells and routing of the touched nets
+$(B)/7_1_eco.inputs: $(ECO_BASE)/6_final.odb $(B)/7_0_eco_edits.tcl flow/eco_patch.tcl $(COMMON) constraints/func.sdc FORCE
+	$(inputs_hash)
+
+$(B)/7_1_eco.odb: $(B)/7_1_eco.inputs
+	@echo "Stage 7_1_eco"
+	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(B)/7_0_eco_edits.tcl $(call PNR_RUN,flow/eco_patch.tcl) > $(B)/7_1_eco.log 2>&1 \
+	    || (tail -20 $(B)/7_1_eco.log; false)
+	@grep -E '^(Frozen|Nets|Logic|Registers|Register pins|Cells removed|Chain|Router)' $(B)/7_1_eco.log || true
