@@ -8,6 +8,8 @@ SYNTH_RUN = SYNTH_OUT=$(1) SYNTH_FILES="$(2)" $(SYNTH) $(SYNTH_SCRIPT)
 # Placement and routing
 PNR := laypnr
 PNR_RUN = $(PNR) -no_splash -exit -threads $(THREADS) $(1)
+# Timer settings of the timing models and their check
+PNR_MODEL_TIMING := tools/model_timing.tcl
 
 # Simulation and equivalence
 SIM := poppy
