@@ -20,7 +20,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 CORNERS := slow typical fast
 V := $(B)/views
-VIEWS := $(V)/$(TOP).gds $(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP).sdc \
+VIEWS := $(V)/$(TOP).gds $(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP)_func.sdc $(V)/$(TOP)_shift.sdc \
 	$(foreach corner,$(CORNERS),$(V)/$(TOP)_$(corner).lib $(V)/$(TOP)_$(corner).spef)
 
 .PHONY: synth floorplan place cts groute route final views signoff-files ci-flow clean FORCE
@@ -137,18 +137,26 @@ $(V)/$(TOP)_%.spef: $(B)/6_final.%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP).sdc &: $(B)/6_final.odb flow/views.tcl $(COMMON) constraints/func.sdc
+$(V)/$(TOP).lef $(V)/$(TOP).v &: $(B)/6_final.odb flow/views.tcl $(COMMON)
 	@mkdir -p $(@D)
 	VIEWS=$(V) $(call PNR_RUN,flow/views.tcl) > $(B)/views.log 2>&1 || (tail -20 $(B)/views.log; false)
 
-# The timing models come from constraints without the set_driving_cell lines.
-$(B)/func_models.sdc: constraints/func.sdc
+# Constraints of each mode as plain SDC, with the mean clock arrival resolved on the final layout
+$(V)/$(TOP)_%.sdc: constraints/%.sdc flow/view_constraints.tcl $(B)/6_final.odb \
+		$(foreach corner,$(CORNERS),$(B)/6_final.$(corner).spef) $(COMMON)
+	@mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_SDC=$@ $(call PNR_RUN,flow/view_constraints.tcl) > $(B)/view_$*_sdc.log 2>&1 \
+	    || (tail -20 $(B)/view_$*_sdc.log; false)
+	@grep '^Reference' $(B)/view_$*_sdc.log
+
+# The timing models come from the functional hand-off constraints without the set_driving_cell lines.
+$(B)/func_models.sdc: $(V)/$(TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(V)/$(TOP)_%.lib: $(B)/6_final.%.spef $(B)/func_models.sdc flow/timing_model.tcl $(COMMON)
+$(V)/$(TOP)_%.lib: $(B)/6_final.%.spef $(B)/func_models.sdc flow/timing_model.tcl $(PNR_MODEL_TIMING) $(COMMON)
 	@mkdir -p $(@D)
-	MODEL_CORNER=$* MODEL_SDC=$(B)/func_models.sdc MODEL_LIB=$@ $(call PNR_RUN,flow/timing_model.tcl) \
-	    > $(B)/model_$*.log 2>&1 || (tail -20 $(B)/model_$*.log; false)
+	MODEL_CORNER=$* MODEL_SDC=$(B)/func_models.sdc MODEL_LIB=$@ MODEL_TIMING=$(PNR_MODEL_TIMING) \
+	    $(call PNR_RUN,flow/timing_model.tcl) > $(B)/model_$*.log 2>&1 || (tail -20 $(B)/model_$*.log; false)
 
 # Pictures of the global route
 $(B)/layout.png: $(B)/5_1_global_route.odb flow/picture.tcl

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 import tomllib
@@ -449,6 +450,151 @@ def compare(arguments):
     return 0
 
 
+# Commands of plain SDC that the hand-off constraints may hold, and the object queries within them
+SDC_COMMANDS = {"create_clock", "create_generated_clock", "set_propagated_clock", "set_clock_uncertainty",
+                "set_clock_latency", "set_clock_transition", "set_clock_groups", "set_case_analysis",
+                "set_driving_cell", "set_input_transition", "set_load", "set_timing_derate", "set_input_delay",
+                "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
+                "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_units", "current_design"}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+FILE_SUFFIXES = (".tcl", ".sdc", ".lib", ".gz", ".v", ".sv", ".spef", ".lef", ".def", ".odb")
+# A bus index outside braces reads as a command, which the timer gives back as the index.
+BUS_INDEX = re.compile(r"^(\*|\d+(:\d+)?)$")
+
+
+def tcl_commands(text, line=1):
+    """Each command of a Tcl script as its line, its words and whether it reads a variable, with the
+    commands in its brackets after it."""
+    found = []
+    position = 0
+
+    def bracket(start, line):
+        """The end of a bracketed command that begins after start, its text in the word and its commands."""
+        depth, index = 1, start
+        while depth:
+            if index >= len(text):
+                raise ValueError(f"line {line}: unclosed bracket")
+            character = text[index]
+            if character == "\\":
+                index += 1
+            elif character == "[":
+                depth += 1
+            elif character == "]":
+                depth -= 1
+            index += 1
+        commands = tcl_commands(text[start:index - 1], line)
+        if len(commands) == 1 and len(commands[0][1]) == 1 and BUS_INDEX.match(commands[0][1][0]):
+            return index, f"[{commands[0][1][0]}]", []
+        return index, "[...]", commands
+
+    while position < len(text):
+        words, inner, word, variables = [], [], None, False
+
+        # Skip blank space and comments between commands
+        while position < len(text) and text[position] in " \t\n;":
+            line += text[position] == "\n"
+            position += 1
+        if position < len(text) and text[position] == "#":
+            while position < len(text) and text[position] != "\n":
+                position += 2 if text[position] == "\\" else 1
+            continue
+        start_line = line
+        while position < len(text):
+            character = text[position]
+            if character == "\\" and text[position + 1:position + 2] == "\n":
+                position += 2
+                line += 1
+                character = " "
+            elif character in " \t":
+                position += 1
+            elif character in "\n;":
+                break
+            if character in " \t":
+                if word is not None:
+                    words.append(word)
+                    word = None
+                continue
+            if character == "{" and word is None:
+                depth, index = 1, position + 1
+                while depth:
+                    if index >= len(text):
+                        raise ValueError(f"line {start_line}: unclosed brace")
+                    depth += {"{": 1, "}": -1}.get(text[index], 0)
+                    line += text[index] == "\n"
+                    index += 2 if text[index] == "\\" else 1
+                word = text[position + 1:index - 1]
+                position = index
+                continue
+            if character == "[":
+                position, substituted, commands = bracket(position + 1, line)
+                inner += commands
+                word = (word or "") + substituted
+                continue
+            if character == '"' and word is None:
+                word = ""
+                position += 1
+                while position < len(text) and text[position] != '"':
+                    if text[position] == "[":
+                        position, substituted, commands = bracket(position + 1, line)
+                        inner += commands
+                        word += substituted
+                        continue
+                    variables |= text[position] == "$"
+                    word += text[position]
+                    position += 1
+                position += 1
+                continue
+            variables |= character == "$"
+            word = (word or "") + character
+            position += 1
+        if word is not None:
+            words.append(word)
+        if words:
+            found.append((start_line, words, variables))
+            found += inner
+    return found
+
+
+def constraints(arguments):
+    failures = 0
+    for path in arguments.sdc:
+        folder = os.path.dirname(os.path.abspath(path))
+        with open(path) as file:
+            text = file.read()
+        try:
+            commands = tcl_commands(text)
+        except ValueError as error:
+            print(f"FAIL: {path}: {error}")
+            failures += 1
+            continue
+        problems = []
+        for line, words, variables in commands:
+            for word in words:
+                if word.startswith(("/", "~", "./", "../")) or word.endswith(FILE_SUFFIXES):
+                    target = os.path.normpath(os.path.join(folder, os.path.expanduser(word)))
+                    if os.path.dirname(target) != folder:
+                        problems.append(f"line {line}: {' '.join(words)} names a file outside the views folder")
+                    else:
+                        problems.append(f"line {line}: {' '.join(words)} names a file")
+            if words[0] not in SDC_COMMANDS | SDC_QUERIES:
+                problems.append(f"line {line}: {words[0]} is no command of plain SDC")
+            if variables:
+                problems.append(f"line {line}: {' '.join(words)} reads a variable")
+        if not any(words[0] == "create_clock" for line, words, variables in commands):
+            problems.append("no create_clock")
+        for problem in problems:
+            print(f"FAIL: {path} {problem}")
+        if problems:
+            failures += 1
+        else:
+            print(f"pass: {path} is plain SDC in {len(commands)} commands, and names no file")
+    if failures:
+        print(f"Constraint check FAILED: {failures} of {len(arguments.sdc)} files")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a block's Liberty timing model against its own timing.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -467,7 +613,11 @@ def main():
     second.add_argument("--allow", action="append", default=[], metavar="PORT:EDGE:CHECK:PS",
                         help="how much stricter than the block the model may be on one figure")
     second.add_argument("--show", type=int, default=3, help="worst ports printed for each kind of arc")
+    third = commands.add_parser("constraints", help="check that hand-off constraints are plain SDC naming no file")
+    third.add_argument("sdc", nargs="+")
     arguments = parser.parse_args()
+    if arguments.command == "constraints":
+        return constraints(arguments)
     print(f"Reading {arguments.model}")
     return prepare(arguments) if arguments.command == "prepare" else compare(arguments)
 

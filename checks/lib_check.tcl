@@ -1,16 +1,16 @@
 # Port timing for the timing model check
 source flow/common.tcl
 
-# Read one corner alone, as the model was written
+# Read one corner alone, as the model was written, with its constraints and timer settings
 set corner $::env(CHECK_CORNER)
 define_corners $corner
 foreach lib [corner_libs [dict get $corner_names $corner]] {
     read_liberty -corner $corner $lib
 }
 read_db $build/6_final.odb
-set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 read_spef -corner $corner $build/6_final.$corner.spef
+source $::env(MODEL_TIMING)
 set figures $::env(CHECK_FIGURES)
 write_sdc $figures.sdc
 puts "Wrote the constraints as read to $figures.sdc"

@@ -8,12 +8,7 @@ HANDOFF_VIEWS := $(TOP).lef $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib) $(
 RELEASE_VIEWS := $(TOP).gds $(TOP).v $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef)
 VIEW_CHECKS := $(B)/view_checks
 
-.PHONY: handoff release-manifest check-lef check-lib
-
-# Constraints of both modes, as the block was closed with them
-$(V)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+.PHONY: handoff release-manifest check-lef check-sdc check-lib
 
 handoff: $(addprefix $(V)/,$(HANDOFF_VIEWS))
 	@mkdir -p $(HANDOFF_DIR)
@@ -48,35 +43,53 @@ check-lef: $(V)/$(TOP).lef $(B)/6_final.def checks/lef_check.py
 	python3 checks/lef_check.py $(V)/$(TOP).lef $(B)/6_final.def --layers $(LEF_LAYERS) \
 	    --tolerance $(LEF_TOLERANCE) --clearance $(LEF_CLEARANCE)
 
+# Hand-off constraints, each read alone
+# Each must be plain SDC that names no file, so that it reads with the kit and the block's views
+# alone, and must read without a warning on the routed layout with its clocks propagated. Seen to
+# fail on the constraints of release 1.0, which were copies of the block's own ("source
+# /opt/signoff/sdc.tcl names a file outside the views folder", "set is no command of plain SDC",
+# "core_clk is not propagated through the block's clock tree"), and on a copy of the generated
+# ones with a pattern that names no port ("[WARNING STA-0366] port 'no_port' not found").
+check-sdc: $(VIEW_CHECKS)/sdc_func.log $(VIEW_CHECKS)/sdc_shift.log
+
+$(VIEW_CHECKS)/sdc_%.log: $(V)/$(TOP)_%.sdc $(B)/6_final.odb checks/lib_check.py checks/sdc_read.tcl $(COMMON)
+	@mkdir -p $(@D)
+	python3 checks/lib_check.py constraints $< > $@.new 2>&1 || (cat $@.new; false)
+	CHECK_SDC=$< $(call PNR_RUN,checks/sdc_read.tcl) > $(VIEW_CHECKS)/sdc_$*_read.log 2>&1 \
+	    || (grep -E '^(FAIL|Error)' $(VIEW_CHECKS)/sdc_$*_read.log; false)
+	grep '^pass' $(VIEW_CHECKS)/sdc_$*_read.log >> $@.new
+	@mv $@.new $@
+	@cat $@
+
 # Timing models against the routed layout, one corner a run
 # Every port needs the arcs its constraints call for on its own clock, and each arc's figure at
 # zero slew and a load point of its table must equal the block's own timing with that corner's
-# parasitics to 1 ps. Outputs are loaded at the table point nearest the constraints' 10 fF.
+# parasitics to 1 ps. Both are timed from the functional hand-off constraints, with the inputs of
+# each gate timed one by one. Outputs are loaded at the table point nearest the constraints' 10 fF.
 # Seen to fail on the slow model checked as the typical one ("cw_data[0] rise: input setup 196.74
 # ps in the model, 137.63 ps in the block"), on a fast model written with the slow corner loaded
 # too ("core_clk rise: minimum period 894.11 ps in the model, 500.57 ps in the block"), on a copy
-# without the hold arc of cw_valid ("input cw_valid has no hold arc related to core_clk") and on a
+# without the hold arc of cw_valid ("input cw_valid has no hold arc related to core_clk"), on a
 # copy with the arcs of reg_ack related to core_clk ("reg_ack: rising_edge arc related to core_clk,
-# but the constraints time the port on fab_clk").
-# The fall hold of reg_req is 5 to 10 ps stricter in the models than any path that the block times
-# from that port, and may stay so by up to 12 ps. The cause is not known, and the error lies on the
-# safe side for the level above.
+# but the constraints time the port on fab_clk") and on the slow model of release 1.0, written
+# with the inputs of a gate timed as switching together (13 hold figures, among them "reg_req
+# fall: input hold -21.90 ps in the model, -32.38 ps in the block" and "cw_valid rise: input
+# hold 50.98 ps in the model, 34.26 ps in the block").
 LIB_TOLERANCE := 1.0
 LIB_LOAD := 10
-LIB_ALLOW := reg_req:fall:hold:12
 
-check-lib: $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/lib_$(corner).log)
+check-lib: check-sdc $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/lib_$(corner).log)
 
 $(VIEW_CHECKS)/lib_%.log: $(V)/$(TOP)_%.lib $(B)/6_final.%.spef $(B)/6_final.def $(B)/func_models.sdc \
-		checks/lib_check.py checks/lib_check.tcl signoff/hotelier_bfd.toml $(COMMON)
+		checks/lib_check.py checks/lib_check.tcl $(PNR_MODEL_TIMING) signoff/hotelier_bfd.toml $(COMMON)
 	@mkdir -p $(@D)
 	python3 checks/lib_check.py prepare $< --load $(LIB_LOAD) --out $(VIEW_CHECKS)/lib_$*_loads.tcl
 	CHECK_CORNER=$* CHECK_SDC=$(B)/func_models.sdc CHECK_LOADS=$(VIEW_CHECKS)/lib_$*_loads.tcl \
-	CHECK_FIGURES=$(VIEW_CHECKS)/lib_$*_figures.txt $(call PNR_RUN,checks/lib_check.tcl) \
-	    > $(VIEW_CHECKS)/lib_$*_timing.log 2>&1 || (tail -20 $(VIEW_CHECKS)/lib_$*_timing.log; false)
+	CHECK_FIGURES=$(VIEW_CHECKS)/lib_$*_figures.txt MODEL_TIMING=$(PNR_MODEL_TIMING) \
+	$(call PNR_RUN,checks/lib_check.tcl) > $(VIEW_CHECKS)/lib_$*_timing.log 2>&1 \
+	    || (tail -20 $(VIEW_CHECKS)/lib_$*_timing.log; false)
 	python3 checks/lib_check.py compare $< --def $(B)/6_final.def --config signoff/hotelier_bfd.toml \
 	    --constraints $(VIEW_CHECKS)/lib_$*_figures.txt.sdc --figures $(VIEW_CHECKS)/lib_$*_figures.txt \
-	    --load $(LIB_LOAD) --tolerance $(LIB_TOLERANCE) $(addprefix --allow ,$(LIB_ALLOW)) > $@.new 2>&1 \
-	    || (cat $@.new; false)
+	    --load $(LIB_LOAD) --tolerance $(LIB_TOLERANCE) > $@.new 2>&1 || (cat $@.new; false)
 	@mv $@.new $@
 	@cat $@

@@ -133,7 +133,9 @@ core_clk and fab_clk are asynchronous to each other, and every path between
 them inside the block is bounded by a maximum delay of one core_clk period
 in the block's constraints. You must not time the two clocks together. Delays
 at the ports count from the mean arrival of the port's clock at the block's
-registers, which is given here from the run 03 sign-off.
+registers, which is given here from the run 03 sign-off. The hand-off
+constraints fix this point as the clock pin of one register (see Hand-off
+constraints).
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +239,20 @@ Timing models
 -------------
 
 The Liberty models are written from the routed layout of run 03 with the
-functional constraints (without their driving cells), one corner a file.
+functional hand-off constraints (without their driving cells), one corner a
+file. The inputs of each gate are timed one by one, as OpenSTA times them.
 ``make check-lib`` compared their setup, hold, clock-to-output,
 combinational and minimum-period figures with the block's own timing at
-each corner on run 03, and all 1,370 of each corner agree within 1 ps but
-one. The fall hold of reg_req is 5.3 to 10.2 ps stricter in the models than
-in the block, which errs on the safe side for you.
+each corner on run 03, and all 1,370 of each corner agree within 1 ps (the
+inputs within 0.005 ps).
+
+The models of release 1.0 were written with the inputs of a gate that carry
+one signal timed as switching together. They asked up to 16.7 ps more input
+hold than the models here (cw_valid, cw_last, dec_ready and reg_req at the
+slow corner), and their fall hold of reg_req was 5.3 to 10.2 ps stricter
+than the block's own timing. No figure of the models here is stricter than
+in the release 1.0 models by more than 0.06 ps (the fall hold of dec_ready
+at the typical corner).
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +263,16 @@ in the block, which errs on the safe side for you.
      - Minimum period, fab_clk
    * - ``hotelier_bfd_slow.lib``
      - SS, 0.63 V, 100 C
-     - 905.2 ps
-     - 593.6 ps
+     - 904.7 ps
+     - 593.2 ps
    * - ``hotelier_bfd_typical.lib``
      - TT, 0.70 V, 25 C
-     - 635.7 ps
-     - 435.9 ps
+     - 635.3 ps
+     - 435.6 ps
    * - ``hotelier_bfd_fast.lib``
      - FF, 0.77 V, 0 C
-     - 508.9 ps
-     - 346.7 ps
+     - 508.6 ps
+     - 346.5 ps
 
 The setup and hold arcs of the inputs include the block's derates (5% on
 cells and nets, 10% on the SRAM macros). Clock-to-output and combinational
@@ -424,8 +434,8 @@ sign-off compares the committed copies with freshly built ones.
      - see Timing models
    * - Constraints
      - ``views/hotelier_bfd_func.sdc``, ``views/hotelier_bfd_shift.sdc``
-     - the block's constraints of both modes, which read the sign-off
-       command's ``sdc.tcl`` for the mean clock arrival
+     - the block's constraints of both modes as plain SDC, see Hand-off
+       constraints
    * - Scan description
      - ``views/hotelier_bfd.scan``
      - chains, flops, modes, unscanned state
@@ -438,13 +448,72 @@ sign-off compares the committed copies with freshly built ones.
    * - Parasitics
      - ``build/flow/views/hotelier_bfd_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted from the routed layout
-   * - Constraints as read on the layout
-     - ``build/flow/views/hotelier_bfd.sdc``
-     - the functional constraints with the mean clock arrival resolved to a
-       reference pin
 
 The layout, netlist and parasitics are too large to commit. ``make
 release-manifest`` records their sizes and SHA-256 sums.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``views/`` are the block's constraints of each mode,
+written from the routed layout by ``flow/view_constraints.tcl`` (``make
+views``). They hold the same commands, values and comments as the block's
+own constraints, with every port list and loop written out, the clocks
+propagated, and each port delay given against a literal reference pin. They
+are plain SDC and read no other file, so you read them after the kit's
+Liberty files, the routed netlist and its parasitics, for example in
+OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty ...                  ;# the kit's cells and SRAMs at one corner
+   read_verilog hotelier_bfd.v
+   link_design hotelier_bfd
+   read_spef hotelier_bfd_slow.spef
+   read_sdc views/hotelier_bfd_func.sdc
+
+The block's own constraints measure the mean clock arrival at the registers
+each time they are read and take the register nearest to it as the
+reference pin, so the pin depends on the corners and parasitics loaded at
+that moment. The hand-off constraints fix the pin that this rule gives with
+all three corners of run 03 and their parasitics loaded, so that every
+session reads the same budgets. In a comparison on run 03 in such a
+session, the hand-off and the block's own constraints gave the same setup
+and hold slack on every port at every corner in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - Mean arrival at the registers, SS / TT / FF
+   * - core_clk
+     - ``u_synd_rf.read_data[327]$_DFF_P_/CLK``
+     - 168.2 / 122.0 / 97.3 ps
+   * - fab_clk
+     - ``u_reg_port.hold_addr[3]$_DFFE_PP_/CLK``
+     - 51.5 / 37.7 / 30.4 ps
+
+Each pin lies within 0.15 ps of the mean at every corner. The means come
+from the flow's extraction, which puts them up to 1.4 ps above those of
+the sign-off's own extraction (see Clocks and resets). A timer also takes
+the clock reconvergence credit of the tree that the reference pin shares
+with each register. A session that reads the block's own constraints at
+one corner alone, as the sign-off does, takes another pin and so another
+credit. Against such sessions on run 03 with the flow's parasitics, the
+port slacks of the hand-off constraints differed by up to 8.1 ps at the
+slow corner (dec_data[1:0]), 3.6 ps at the typical and 3.8 ps at the fast
+corner, either way.
+
+At the level above, where the block is a timing model, you do not read
+these constraints. The models' arcs count from the clock pins of the block,
+and the mean arrivals above convert a budget from the reference pin to the
+clock pin.
+
+``make check-sdc``, which ``make check-lib`` runs first, fails on a hand-off
+constraint file that holds anything but plain SDC commands, that names a
+file, that gives a warning when read alone on the routed layout, or whose
+clocks are not propagated.
 
 Estimates
 ---------

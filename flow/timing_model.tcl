@@ -10,11 +10,13 @@ foreach lib [corner_libs [dict get $corner_names $corner]] {
 }
 read_db $build/6_final.odb
 
-# Read constraints without set_driving_cell
+# Read the hand-off constraints without set_driving_cell
 # A driving cell on the clock port would count into every arc of the model.
-set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 read_spef -corner $corner $build/6_final.$corner.spef
+
+# Time the inputs of each gate one by one, as the timers that read the model do
+source $::env(MODEL_TIMING)
 set model $::env(MODEL_LIB)
 write_timing_model -corner $corner -library_name ${top}_$corner $model
 

@@ -1,16 +1,12 @@
-# Abstract, netlist and constraints of the block
+# Abstract and netlist of the block
 source flow/common.tcl
 set views $::env(VIEWS)
 read_libraries
 read_db $build/6_final.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-source $platform_dir/setRC.tcl
 
 # Write the views
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
 write_verilog $views/$top.v
-write_sdc -map_hpins $views/$top.sdc
 
 # Mark the views as generated
 # The writer's own first line gives its version and build, so a tool update alone would change
@@ -29,4 +25,3 @@ proc mark_generated {path line} {
 }
 mark_generated $views/$top.lef "# Abstract of $top, generated from the final layout by flow/views.tcl"
 mark_generated $views/$top.v "// Routed netlist of $top, generated from the final layout by flow/views.tcl"
-mark_generated $views/$top.sdc "# Functional constraints of $top as read on the final layout, written by flow/views.tcl"

@@ -124,3 +124,10 @@ build = "make build/capture/netlist/6_final.v -o build/flow/6_final.odb CAPTURE_
 command = "make scan-capture CAPTURE_BUILD=build/capture_fault CAPTURE_NETLIST=build/capture_fault/netlist/6_final.v CAPTURE_THREADS=2 -o build/flow/6_final.odb -o build/flow/views/hotelier_bfd.scan"
 says = "CAPTURE FAIL"
 needs = ["build/flow/6_final.odb", "build/flow/views/hotelier_bfd.scan", "build/capture/netlist/6_final.v"]
+
+[[fault]]
+name = "view_sdc_sources_helper"
+build = "sed -i '1a source /opt/signoff/sdc.tcl' $flow/views/hotelier_bfd_func.sdc"
+command = "make check-sdc FLOW_BUILD=$flow VIEW_CHECKS=build/sdc_fault -o $flow/6_final.odb -o $flow/views/hotelier_bfd_func.sdc -o $flow/views/hotelier_bfd_shift.sdc THREADS=1"
+says = "names a file outside the views folder"
+needs = ["$flow/6_final.odb"]

@@ -84,7 +84,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the whole flow from a clean build, the sign-off command and the own checks |
 | `make handoff` | copies the views that the level above reads into `views/` |
-| `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the timing models and the pin map against the routed layout |
+| `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the hand-off constraints, the timing models and the pin map against the routed layout |
 | `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
 | `make paths` | the worst path of each timing group and the near-critical endpoints |
 | `make regress` | the testbench over 96 seeds of 2,000 frames against the reference model |
