@@ -105,13 +105,15 @@ VDD and VSS to these shapes on M9. A grid above with M9 straps at the same
 
 The static IR-drop limit of 3% applies per rail to the block and the level
 above together, because their drops add. Run 03 measured the block's own
-drop with ideal supplies at its M9 pins, on the workload given under Power.
+drop with ideal supplies at its M9 pins, on both workloads given under Power.
+They differ by less than 0.02 mV on either rail. The table gives the higher
+drop of each rail, and the share left to the level above is taken from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (run 03)
+     - Block's drop (run 03, higher workload)
      - Worst point
      - Share left to the level above
    * - VDD
@@ -297,35 +299,55 @@ budgets above against the shift constraints.
 Power
 -----
 
-The figure is from the run 03 sign-off, at the typical corner (TT, 0.70 V,
-25 C) with typical parasitics, in functional mode. Its activity comes from
-the testbench's workload run (``test=workload``, seed 1): 24 codewords sent
-back to back, with random error weights from 0 to 44, each corrected without
-a restore in 0 to 9 iterations, with FLIP_THRESHOLD 3, MAX_ITERATIONS 40,
-MAX_RESTARTS 8 and STALL_WINDOW 3. The clocks ran at 941 ps and 4 ns, and
-the run lasted 11,099.5 ns.
+The figures are from the run 03 layout, at the typical corner (TT, 0.70 V,
+25 C) with typical parasitics, in functional mode, with the clocks at 941 ps
+and 4 ns. Each is measured over one testbench run on the final netlist, from
+reset to the end. Both runs use FLIP_THRESHOLD 3, MAX_ITERATIONS 40,
+MAX_RESTARTS 8 and STALL_WINDOW 3, and send 24 codewords back to back.
+
+* The workload run (``test=workload``, seed 1) gave the run 03 sign-off
+  figure. Its error weights are random from 0 to 44, and every codeword is
+  corrected without a restore in 0 to 9 iterations. It lasts 11,099.5 ns.
+* The restore workload run (``test=restore_workload``, seed 1) has 52
+  errors in every codeword, and each is corrected only after 2 to 5
+  restores, by a pin pattern that flips suspects, in 17 to 34 iterations.
+  It lasts 52,275.5 ns. The same sign-off check measured it, with the
+  configuration's ``workload`` variable set to ``+test=restore_workload
+  +seed=1``, as the run record "Power on two workloads" describes.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (run 03)
+     - Workload run
+     - Restore workload run
    * - SRAM macros (ten), of which 20.0 mW is the 2.0 mW stated for each
      - 67.5 mW
+     - 67.6 mW
    * - Flip-flops
      - 7.7 mW
+     - 7.6 mW
    * - Clock tree
+     - 3.6 mW
      - 3.6 mW
    * - Combinational logic
      - 4.9 mW
+     - 4.2 mW
    * - Total of one instance
      - 83.7 mW (929 nJ over the run)
+     - 83.0 mW (4,338 nJ over the run)
    * - Leakage, included above
      - 1.3 mW
+     - 1.3 mW
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out. A workload with restores, or with the iteration limit reached, was
-not measured.
+Budget 83.7 mW for each instance at the level above, the higher of the two.
+Both figures are estimates (see Estimates). A restore-heavy stream costs
+throughput and energy rather than power. Over the whole run, a codeword of
+the restore workload takes about 2,300 core cycles instead of 490 at almost
+the same power, and so 4.7 times the energy. The activity comes from a
+simulation without cell delays, so glitch power is left out. A workload
+that reaches the iteration limit, or stalls after every trial, was not
+measured.
 
 Scan
 ----
@@ -527,6 +549,7 @@ estimates until characterized memory views exist.
   channel SRAMs' write data. At the typical and fast corners, also the hold
   arcs of some cw_data bits and of cw_valid.
 * The block's core_clk slack on every path that starts or ends at an SRAM.
-* The power, of which the SRAMs take 67.5 of 83.7 mW.
+* The power, of which the SRAMs take 67.5 of 83.7 mW on the workload run
+  and 67.6 of 83.0 mW on the restore workload run.
 * The IR drop, whose worst points lie at the oscillation-counter SRAMs, and
   so the share left to the level above.

@@ -3,11 +3,16 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+workload = "test=workload,seed=1"
 
 [files]
 synth = "$flow/1_synth.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
+
+# Run that gives the power activity, replaced by -D workload="+test=NAME +seed=N"
+[power]
+workload = "$workload"
 
 [[mode]]
 name = "func"

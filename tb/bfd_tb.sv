@@ -1344,6 +1344,118 @@ module bfd_tb;
       fail("restarts: no codeword needed a restore");
   endtask
 
+  // Back-to-back codewords at the heaviest weight that the regression saw corrected
+  task automatic run_restore_workload();
+    bfd_config_t setting;
+    int error_weight;
+    int accepted;
+    int attempts;
+    int by_restores[16];
+    longint first_cycle;
+    longint span;
+    real mean[3];
+    real sum[3][3];
+    real determinant;
+    real per_iteration;
+    real per_restore;
+    real intercept;
+    real residual;
+    int samples;
+
+    if (!$value$plusargs("errors=%d", error_weight))
+      error_weight = 52;
+    setting = make_config(3, 40, 8, 3);
+    set_config(3, 40, 8, 3);
+
+    // Keep the draws that the model corrects only after a restore, about one in 5,000 at 52 errors
+    accepted = 0;
+    attempts = 0;
+    while (accepted < 24 && attempts < 250000) begin
+      attempts++;
+      make_codeword(error_weight);
+      predict(setting);
+      if (model.result != RESULT_CORRECTED || model.restores == 0)
+        continue;
+      $display("bfd_tb: codeword %0d from draw %0d, model: %0d iterations, %0d restores",
+               accepted, attempts, model.iterations, model.restores);
+      send_word(error_weight);
+      accepted++;
+    end
+    $display("bfd_tb: %0d codewords with %0d errors queued back to back (%0d drawn)", accepted, error_weight, attempts);
+
+    // Seen to fail with a cap of 100,000 draws, which gave 20 codewords on seed 1
+    if (accepted < 24)
+      fail("restore_workload: too few draws corrected after a restore");
+    first_cycle = core_cycle;
+    wait_drained();
+    span = core_cycle - first_cycle;
+
+    // Count restores and the trial that corrected each codeword
+    foreach (by_restores[m])
+      by_restores[m] = 0;
+    foreach (stat_restores[k])
+      by_restores[stat_restores[k]]++;
+    $display("bfd_tb: corrected by flipping alone %0d, in trial 0 with the suspects pinned %0d, by a pin pattern that flips suspects %0d",
+             by_restores[0], by_restores[1], stat_restores.size() - by_restores[0] - by_restores[1]);
+    foreach (by_restores[m])
+      if (by_restores[m] > 0)
+        $display("bfd_tb: %0d codewords with %0d restores", by_restores[m], m);
+    if (corrected_after_restore != accepted)
+      fail($sformatf("restore_workload: %0d of %0d codewords corrected after a restore",
+                     corrected_after_restore, accepted));
+
+    // Fit decode cycles against iterations and restores
+    mean = '{0.0, 0.0, 0.0};
+    foreach (sum[i, j])
+      sum[i][j] = 0.0;
+    samples = 0;
+    foreach (stat_cycles[k])
+      if (stat_cycles[k] >= 0) begin
+        mean[0] += stat_iterations[k];
+        mean[1] += stat_restores[k];
+        mean[2] += stat_cycles[k];
+        samples++;
+      end
+    if (samples < 3) begin
+      fail("restore_workload: too few decodes to fit");
+      return;
+    end
+    foreach (mean[i])
+      mean[i] /= samples;
+    foreach (stat_cycles[k])
+      if (stat_cycles[k] >= 0) begin
+        real point[3];
+        point = '{stat_iterations[k] - mean[0], stat_restores[k] - mean[1], stat_cycles[k] - mean[2]};
+        foreach (sum[i, j])
+          sum[i][j] += point[i] * point[j];
+      end
+    determinant = sum[0][0] * sum[1][1] - sum[0][1] * sum[0][1];
+    if (determinant == 0) begin
+      fail("restore_workload: iterations and restores do not vary apart");
+      return;
+    end
+    per_iteration = (sum[0][2] * sum[1][1] - sum[1][2] * sum[0][1]) / determinant;
+    per_restore = (sum[1][2] * sum[0][0] - sum[0][2] * sum[0][1]) / determinant;
+    intercept = mean[2] - per_iteration * mean[0] - per_restore * mean[1];
+    residual = 0;
+    foreach (stat_cycles[k])
+      if (stat_cycles[k] >= 0) begin
+        real error_cycles;
+        error_cycles = stat_cycles[k] - (intercept + per_iteration * stat_iterations[k] + per_restore * stat_restores[k]);
+        if (error_cycles < 0)
+          error_cycles = -error_cycles;
+        if (error_cycles > residual)
+          residual = error_cycles;
+        $display("bfd_tb: codeword %0d: %0d iterations, %0d restores, %0d cycles from last input beat to first output beat",
+                 k, stat_iterations[k], stat_restores[k], stat_cycles[k]);
+      end
+    $display("bfd_tb: decode cycles = %0.2f + %0.2f per iteration + %0.2f per restore over %0d codewords, largest residual %0.2f",
+             intercept, per_iteration, per_restore, samples, residual);
+    $display("bfd_tb: %0d codewords in %0d cycles, %0.1f cycles each, %0.2f Gbit/s of data at %0.3f ns",
+             stat_cycles.size(), span, real'(span) / stat_cycles.size(),
+             real'(stat_cycles.size()) * DATA_BITS / (span * core_period_ns), core_period_ns);
+  endtask
+
   // Short stalls that spread the suspects over the codeword, or sweep them over the lanes
   task automatic run_suspects(bit sweep);
     int thresholds[5];
@@ -2212,6 +2324,7 @@ module bfd_tb;
     case (test_name)
       "workload": run_workload();
       "restarts": run_restarts();
+      "restore_workload": run_restore_workload();
       "limits": run_limits();
       "suspects": run_suspects(0);
       "suspect_lanes": begin

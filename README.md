@@ -38,7 +38,7 @@ on the SRAM macros' typical-only views are estimates.
 | Outline | about 1.4:1, die at most 16,196 um2 | die 149.58 x 108.27 um (16,195 um2), core 145.26 x 103.95 um | sign-off placement |
 | SLVT share | at most 28% of cells | 7.9% | `make ci-slvt CI_STAGE=6_final` |
 | Routing layers | signals M1 to M7 | no signal above M7 | sign-off routing |
-| Static IR drop | 3% per rail, 2.0 mW per SRAM | 1.76% (estimate) | sign-off ir |
+| Static IR drop | 3% per rail, 2.0 mW per SRAM | 1.76% on the workload run (83.7 mW) and on the restore workload run (83.0 mW), estimates | sign-off ir, [runs/power_workloads.rst](runs/power_workloads.rst) |
 | Issue to syndrome update | at most 7 cycles | 6 cycles | `make ci-latency` |
 | Iteration at 128 lanes | at most 79 cycles | 79 cycles | workload run, `FIGURE iteration_cycles` |
 | Cells | about 50,000 | 34,409 synthesized, 40,322 placed | sign-off size, placement |
