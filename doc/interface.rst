@@ -273,16 +273,21 @@ are ignored when written.
      - read, write
      - 3
      - 3:0 iterations without improvement that make a stall, 0 for none
+   * - 0x05
+     - REFRESH_THRESHOLD
+     - read, write
+     - 0
+     - 13:0 corrected count that raises the refresh alert, 0 for none (release 1.1)
    * - 0x08
      - IRQ_STATUS
      - read, write 1 to clear
      - 0
-     - 0 a codeword failed (result 1 or 2), 1 a framing error
+     - 0 a codeword failed (result 1 or 2), 1 a framing error, 2 refresh alert (release 1.1)
    * - 0x09
      - IRQ_ENABLE
      - read, write
      - 0
-     - 1:0 enables for the IRQ_STATUS bits
+     - 2:0 enables for the IRQ_STATUS bits (bit 2 from release 1.1)
    * - 0x10
      - CODEWORDS
      - read
@@ -313,32 +318,86 @@ are ignored when written.
      - read
      - 0
      - sum of the corrected field
+   * - 0x16
+     - REFRESH_ALERTS
+     - read
+     - 0
+     - codewords that raised the refresh alert (release 1.1)
 
-The counters are 32 bits wide and wrap. They are cleared only by a core_clk
-reset. reg_irq is 1 while any IRQ_STATUS bit and its enable are both 1. It
-follows IRQ_STATUS through a two-flop synchronizer, two to three fab_clk
-cycles later.
+The counters (0x10 to 0x16) are 32 bits wide and wrap from 0xffffffff to
+0. They are cleared only by a core_clk reset. reg_irq is 1 while any
+IRQ_STATUS bit and its enable are both 1. It follows IRQ_STATUS through a
+two-flop synchronizer, two to three fab_clk cycles later.
+
+Registers 0x05 and 0x16 and bit 2 of IRQ_STATUS and IRQ_ENABLE are added in
+release 1.1. In release 1.0 addresses 0x05 and 0x16 are unmapped, so they
+read 0 and ignore writes, and IRQ_STATUS and IRQ_ENABLE have bits 1:0 only,
+with bit 2 read as 0.
+
+Refresh alert
+~~~~~~~~~~~~~
+
+The refresh alert tells you that a codeword was corrected, but only just,
+so that the page it came from should be refreshed. IRQ_STATUS bit 2 is set
+in the core_clk cycle in which a status beat is transferred, when the
+beat's result is 0 and at least one of these holds:
+
+* its restores field is 1 or more,
+* the codeword's working REFRESH_THRESHOLD is not 0, and its corrected field
+  is equal to or greater than that threshold.
+
+The working REFRESH_THRESHOLD is the value copied at the first beat of the
+codeword, with the rest of the configuration. Results 1, 2 and 3 never set
+bit 2, whatever their fields. REFRESH_ALERTS counts every status beat that
+meets the condition, whether bit 2 was already 1 or not, and is updated in
+the same cycle as the other counters. You clear bit 2 by writing 1 to it.
+
+.. list-table:: Alert examples with REFRESH_THRESHOLD at 12
+   :header-rows: 1
+
+   * - Result
+     - Restores
+     - Corrected
+     - Alert
+   * - 0
+     - 0
+     - 11
+     - no
+   * - 0
+     - 0
+     - 12
+     - yes
+   * - 0
+     - 1
+     - 3
+     - yes
+   * - 1 or 2
+     - any
+     - any
+     - no
 
 When requests meet
 ------------------
 
 Configuration during a decode
-    The configuration is copied into a working set when the first beat of a
-    codeword is transferred. A write whose reg_ack you receive before you
-    send the first beat of a codeword applies to that codeword. A write
-    that is still in progress when the first beat is sent applies to this
-    codeword or to the next one, and the order is free. A write never
-    changes a codeword that has started.
+    The configuration (registers 0x01 to 0x05) is copied into a working set
+    when the first beat of a codeword is transferred. A write whose reg_ack
+    you receive before you send the first beat of a codeword applies to
+    that codeword. A write that is still in progress when the first beat is
+    sent applies to this codeword or to the next one, and the order is
+    free. A write never changes a codeword that has started.
 
 Status while counters change
-    All counters and IRQ_STATUS are updated together, in the core_clk cycle in
-    which a status beat is transferred. A read returns the value either
-    before or after that update, never part of it. Reads of two counters are
-    not taken at the same time, so they can straddle an update.
+    All counters and IRQ_STATUS, the refresh alert and REFRESH_ALERTS
+    included, are updated together, in the core_clk cycle in which a status
+    beat is transferred. A read returns the value either before or after
+    that update, never part of it. Reads of two counters are not taken at
+    the same time, so they can straddle an update.
 
 Clear and set together
     When a write of 1 to an IRQ_STATUS bit and a new event for that bit fall
-    in the same core_clk cycle, the bit stays 1.
+    in the same core_clk cycle, the bit stays 1. This holds for each of the
+    three bits.
 
 Output backpressure
     Backpressure delays only the output. The decoder holds its results until

@@ -66,8 +66,8 @@ Configuration
 
 When the first beat of a codeword is accepted, the decoder copies the
 registers FLIP_THRESHOLD (``T``), MAX_ITERATIONS (``N_max``), MAX_RESTARTS
-and STALL_WINDOW (``W``) into a working set that holds for the whole
-codeword. The number of trials allowed is ``R = min(MAX_RESTARTS, 8)``.
+and STALL_WINDOW (``W``), and from release 1.1 REFRESH_THRESHOLD, into a
+working set that holds for the whole codeword. The number of trials allowed is ``R = min(MAX_RESTARTS, 8)``.
 ``W = 0`` turns stall detection off.
 
 Load
@@ -157,6 +157,22 @@ When decoding ends, the output frame carries the decisions ``x`` of the data
 bits as they stand, whatever the result, and a status beat with the result,
 ``n``, ``m``, the final weight ``w`` and the number of data bits in which
 ``x`` differs from ``y``.
+
+Refresh alert
+~~~~~~~~~~~~~
+
+Release 1.1 adds the refresh alert. SSD firmware refreshes a NAND page
+before it becomes uncorrectable, and for that it must know which reads were
+corrected only just. A codeword raises the alert when it ends with result 0
+and either needed at least one restore, or has a corrected count that
+reaches REFRESH_THRESHOLD while that register is not 0. The alert sets
+IRQ_STATUS bit 2, which can drive reg_irq, and counts in REFRESH_ALERTS. It
+is taken from the status beat alone and changes nothing in decoding or in
+the output frame. The exact condition and the registers are given in the
+interface description.
+
+Release 1.0 lacks the alert. There registers 0x05 and 0x16 read 0 and
+ignore writes, and IRQ_STATUS and IRQ_ENABLE have bits 1:0 only.
 
 Pipeline
 --------
