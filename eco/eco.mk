@@ -24,3 +24,8 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.inputs
 	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@touch $@
+
+# Layout of release 1.1: the frozen layout with the change, its reports, streams and views
+.PHONY: eco-layout
+eco-layout: eco-src
+	$(MAKE) final views signoff-files FLOW_KIND=eco FLOW_BUILD=$(ECO_BUILD)/flow

@@ -4,6 +4,9 @@
 
 ECO_BASE ?= build/flow
 ECO_LEFS = $(call setting,$$cell_lefs $$macro_lefs)
+ECO_LIBS = $(call setting,$$slow_libs)
+# Instances of the modules that the RTL patch changes; the top's own change is wiring between them
+ECO_UNITS ?= u_regs u_load
 
 # Synthesis of the patched design needs the patched copy first
 $(RTL_FILES): $(ECO_SRC)/patched
@@ -12,9 +15,9 @@ $(RTL_FILES): $(ECO_SRC)/patched
 $(B)/7_0_eco_edits.tcl: $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/6_final.def flow/eco_cones.py
 	@echo "Finding the changed cones"
 	python3 flow/eco_cones.py $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/6_final.def \
-	    --lef $(ECO_LEFS) --out $@.new > $(B)/7_0_eco_edits.log 2>&1 || (cat $(B)/7_0_eco_edits.log; false)
+	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --units $(ECO_UNITS) --out $@.new > $(B)/7_0_eco_edits.log 2>&1 || (cat $(B)/7_0_eco_edits.log; false)
 	@mv $@.new $@
-	@grep -E '^(Registers|Register|Output|Logic)' $(B)/7_0_eco_edits.log
+	@grep -E '^(Registers|Register|Output|Logic|Pins)' $(B)/7_0_eco_edits.log
 
 # Edits, placement of the new cells and routing of the touched nets
 $(B)/7_1_eco.inputs: $(ECO_BASE)/6_final.odb $(B)/7_0_eco_edits.tcl flow/eco_patch.tcl $(COMMON) constraints/func.sdc FORCE
@@ -25,3 +28,8 @@ $(B)/7_1_eco.odb: $(B)/7_1_eco.inputs
 	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(B)/7_0_eco_edits.tcl $(call PNR_RUN,flow/eco_patch.tcl) > $(B)/7_1_eco.log 2>&1 \
 	    || (tail -20 $(B)/7_1_eco.log; false)
 	@grep -E '^(Frozen|Nets|Logic|Registers|Register pins|Cells removed|Chain|Router)' $(B)/7_1_eco.log || true
+
+# The repair rounds of the layout flow follow, from the patched layout in place of the filled one
+$(B)/5_3_fill.odb: $(B)/7_1_eco.odb
+	cp $< $@
+	cp $(B)/7_1_eco.def $(B)/5_3_fill.def

@@ -46,7 +46,7 @@
    localparam logic [7:0] ADDR_IRQ_STATUS = 8'h08;
    localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h09;
    localparam logic [7:0] ADDR_CODEWORDS = 8'h10;
-@@ -37,36 +40,43 @@
+@@ -37,36 +40,45 @@
    localparam logic [7:0] ADDR_ITERATIONS = 8'h13;
    localparam logic [7:0] ADDR_RESTORES = 8'h14;
    localparam logic [7:0] ADDR_CORRECTED_BITS = 8'h15;
@@ -78,6 +78,7 @@
 -  logic [1:0] irq_set;
 -  logic [1:0] irq_clear;
 +  logic threshold_reached;
++  logic refresh_event;
 +  logic refresh_alert;
 +  logic [2:0] irq_set;
 +  logic [2:0] irq_clear;
@@ -90,13 +91,14 @@
 -  assign irq_set = {framing_error, failed};
 -  assign irq_clear = (write_strobe & (access_addr == ADDR_IRQ_STATUS)) ? access_wdata[1:0] : 2'b00;
 +  assign threshold_reached = (refresh_threshold != 14'd0) & (status_corrected >= refresh_threshold);
-+  assign refresh_alert = status_valid & (status_result == RESULT_CORRECTED) & ((status_restores != 4'd0) | threshold_reached);
++  assign refresh_event = (status_result == RESULT_CORRECTED) & ((status_restores != 4'd0) | threshold_reached);
++  assign refresh_alert = status_valid & refresh_event;
 +  assign irq_set = {refresh_alert, framing_error, failed};
 +  assign irq_clear = (write_strobe & (access_addr == ADDR_IRQ_STATUS)) ? access_wdata[2:0] : 3'b000;
  
    // Configuration registers
    always_ff @(posedge clk) begin
-@@ -75,14 +85,16 @@
+@@ -75,14 +87,16 @@
        cfg_max_iterations <= 8'd40;
        cfg_max_restarts <= 4'd8;
        cfg_stall_window <= 4'd3;
@@ -115,7 +117,7 @@
          default: ;
        endcase
      end
-@@ -91,7 +103,7 @@
+@@ -91,7 +105,7 @@
    // Interrupt status, a new event wins over a clear
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -124,7 +126,7 @@
      end else begin
        irq_status <= (irq_status & ~irq_clear) | irq_set;
      end
-@@ -106,6 +118,7 @@
+@@ -106,6 +120,7 @@
        iterations <= '0;
        restores <= '0;
        corrected_bits <= '0;
@@ -132,15 +134,18 @@
      end else if (status_valid) begin
        codewords <= codewords + {31'd0, status_result != RESULT_FRAMING_ERROR};
        failures <= failures + {31'd0, failed};
-@@ -113,6 +126,7 @@
+@@ -113,6 +128,10 @@
        iterations <= iterations + {24'd0, status_iterations};
        restores <= restores + {28'd0, status_restores};
        corrected_bits <= corrected_bits + {18'd0, status_corrected};
-+      refresh_alerts <= refresh_alerts + {31'd0, refresh_alert};
++      // Count the alert by an enable, so that the compare does not ripple through the adder
++      if (refresh_event) begin
++        refresh_alerts <= refresh_alerts + 32'd1;
++      end
      end
    end
  
-@@ -135,14 +149,16 @@
+@@ -135,14 +154,16 @@
          ADDR_MAX_ITERATIONS: access_rdata = {24'd0, cfg_max_iterations};
          ADDR_MAX_RESTARTS: access_rdata = {28'd0, cfg_max_restarts};
          ADDR_STALL_WINDOW: access_rdata = {28'd0, cfg_stall_window};

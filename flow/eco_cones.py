@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import random
 import re
 import sys
 from collections import defaultdict
@@ -36,6 +37,28 @@ def read_directions(lefs):
                 elif len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT" and master:
                     outputs[master].add(pin)
     return outputs
+
+
+def read_functions(libs):
+    functions = {}
+    for path in libs:
+        opener = gzip.open if path.endswith(".gz") else open
+        master = pin = None
+        with opener(path, "rt") as lib:
+            for line in lib:
+                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    master = found.group(1)
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if found and master and pin:
+                    text = found.group(1).replace("!", " ~").replace("*", "&").replace("+", "|")
+                    functions[(master, pin)] = compile(text.strip(), master, "eval")
+    return functions
 
 
 class Netlist:
@@ -127,6 +150,8 @@ def main():
     parser.add_argument("new", help="synthesized netlist of the changed design")
     parser.add_argument("routed", help="DEF of the frozen routed layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, for the cells' functions")
+    parser.add_argument("--patterns", type=int, default=16384, help="random patterns for each comparison")
     parser.add_argument("--units", nargs="+", required=True,
                         help="instances of the modules whose source changed")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
@@ -212,6 +237,83 @@ def main():
             before = old.cells[name][1].get(pin)
             if before is None or old.keys[before] != new.keys[net]:
                 changed_pins.append((name, pin, net))
+    # Keep the pins whose logic is built anew but computes what it did
+    # Both cones are simulated on the same random patterns at their register, macro and port
+    # inputs, each bit set with a probability of a quarter, a half or three quarters, so that
+    # carries and wide terms are reached. The sign-off's equivalence check proves the result.
+    functions = read_functions(args.lib)
+    width = args.patterns
+    mask = (1 << width) - 1
+    generator = random.Random(1)
+    inputs = {}
+
+    def pattern(number):
+        if number not in inputs:
+            part = width // 3
+            values = 0
+            for index, probability in enumerate((0.25, 0.5, 0.75)):
+                bits = sum(1 << bit for bit in range(part) if generator.random() < probability)
+                values |= bits << (index * part)
+            inputs[number] = values
+        return inputs[number]
+
+    def simulate(netlist, net, values):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in values:
+                stack.pop()
+                continue
+            source = netlist.driver[top]
+            if source[0] == "port" or netlist.is_boundary(source[0]):
+                values[top] = pattern(netlist.keys[top])
+                stack.pop()
+                continue
+            pending = [net_in for _, net_in in netlist.inputs(source[0]) if net_in not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            master = netlist.cells[source[0]][0]
+            function = functions.get((master, source[1]))
+            if function is None:
+                raise SystemExit(f"FAIL: no function of {master} pin {source[1]}")
+            scope_values = {pin: values[net_in] for pin, net_in in netlist.inputs(source[0])}
+            values[top] = eval(function, {}, scope_values) & mask
+            stack.pop()
+        return values[net]
+
+    # A cone that reads a register, macro or port that the old one did not read has changed,
+    # whatever the patterns show.
+    def support(netlist, net, memo):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in memo:
+                stack.pop()
+                continue
+            source = netlist.driver[top]
+            if source[0] == "port" or netlist.is_boundary(source[0]):
+                memo[top] = frozenset([netlist.keys[top]])
+                stack.pop()
+                continue
+            pending = [net_in for _, net_in in netlist.inputs(source[0]) if net_in not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[top] = frozenset().union(*[memo[net_in] for _, net_in in netlist.inputs(source[0])])
+            stack.pop()
+        return memo[net]
+
+    old_values = {}
+    new_values = {}
+    old_support = {}
+    new_support = {}
+    same = [(name, pin, net) for name, pin, net in changed_pins
+            if pin in old.cells[name][1]
+            and support(new, net, new_support) <= support(old, old.cells[name][1][pin], old_support)
+            and simulate(old, old.cells[name][1][pin], old_values) == simulate(new, net, new_values)]
+    changed_pins = [item for item in changed_pins if item not in same]
+    print(f"Pins whose logic was built anew with the same function, kept: {len(same)}")
     removed_registers = sorted(name for name in old.cells if old.is_boundary(name) and name not in new.cells)
     changed_ports = [net for net in new.ports["output"]
                      if old.keys.get(net) != new.keys[net] and in_units(new.driver[net][0])]

@@ -366,11 +366,54 @@ foreach inst $new_insts {
 puts "New cells put at places of removed cells: $moved_to_slots of [llength $new_insts]"
 
 # Clock of the new registers
+# Each new register joins the leaf of the nearest register on its clock. Where the new sinks
+# would take a leaf over the tree's cluster size, they get a leaf buffer of their own, a copy of
+# that leaf's buffer on the same parent net, so the frozen sinks keep their arrival.
+set leaf_groups {}
 foreach inst $new_registers {
     lassign [center $inst] x y
     set peer [nearest [dict get $register_clocks [$inst getName]] $x $y]
-    connect $inst CLK [[$peer findITerm CLK] getNet]
-    puts "Register [$inst getName] clocked with [$peer getName], net [[[$peer findITerm CLK] getNet] getName]"
+    dict lappend leaf_groups [[[$peer findITerm CLK] getNet] getName] $inst
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+dict for {leaf_name group} $leaf_groups {
+    set leaf [$block findNet $leaf_name]
+    set sinks [llength [$leaf getITerms]]
+    set driver [net_driver $leaf]
+    if {$sinks - 1 + [llength $group] <= $clock_cluster_size || $driver eq ""
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+        foreach inst $group {
+            connect $inst CLK $leaf
+        }
+        puts "Clock: [llength $group] new registers on $leaf_name, now [expr {$sinks + [llength $group] - 1}] sinks"
+        continue
+    }
+    set name "eco_$leaf_name"
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "${name}_buffer"]
+    lappend new_insts $buffer
+    connect $buffer A [[$driver findITerm A] getNet]
+    connect $buffer Y $net
+    set xs [lmap inst $group { lindex [center $inst] 0 }]
+    set ys [lmap inst $group { lindex [center $inst] 1 }]
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    foreach inst $group {
+        connect $inst CLK $net
+    }
+    puts "Clock: [llength $group] new registers on a new leaf beside $leaf_name, driven by [$driver getName]'s copy"
 }
 
 # Stitch the new registers into the nearest chains of their clock
@@ -490,27 +533,103 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Route the touched nets again
+# Route the touched nets globally
 # Their detailed wires go, so that the incremental global route and the detailed router take
 # them up; every other wire stays.
-set rerouted 0
-dict for {name flag} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
+proc destroy_wires {names} {
+    global block
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+puts "Nets to route again: [destroy_wires [dict keys $touched]]"
+global_route -end_incremental -congestion_report_file $build/7_1_eco_congestion.rpt
+
+# Repair setup of the new logic on the global routes
+# Synthesis leaves the new counter's incrementer and the status decode slow, as it left those of
+# the frozen design, which the layout flow repaired at this step. The frozen cells and the nets
+# that the edit left alone are held, so that repair works on the new logic alone. Hold is left
+# to the repair rounds on extracted wires that follow: on these estimates thousands of frozen
+# paths that meet hold after extraction show misses.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+report_group_slacks "Setup at the slow corner, global routes before repair" max slow
+report_group_slacks "Hold at the fast corner, global routes before repair" min fast
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_insts [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+global_route -start_incremental
+repair_design
+# The repair moves no cell and leaves the clock tree alone. It also pads hold where it sees a
+# miss, and those buffers are taken out again, since the misses are those of the estimates.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_insts [$inst getName]] && [string match hold* [$inst getName]]} {
+        lappend hold_buffers [$inst getName]
+    }
+}
+if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+}
+puts "Hold buffers of the setup repair taken out: [llength $hold_buffers]"
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_insts $name]} {
+        $inst setDoNotTouch 0
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $frozen_insts $name]
+        }
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set repaired [$net getName] 1
+        }
     }
-    incr rerouted
 }
-puts "Nets to route again: $rerouted"
+destroy_wires [dict keys $repaired]
 global_route -end_incremental -congestion_report_file $build/7_1_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_group_slacks "Setup at the slow corner, global routes" max slow
+report_group_slacks "Hold at the fast corner, global routes" min fast
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
     save_stage 7_1_eco_global_route
     exit
 }
+
+# Route
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer \
     -droute_time_limit $route_time_limit -output_drc $build/7_1_eco_drc.rpt
 puts "Router violations: [detailed_route_num_drvs]"
