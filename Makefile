@@ -83,7 +83,6 @@ $(eval $(call stage,4_1_cts,cts,$(B)/3_3_detail_place.odb))
 $(eval $(call stage,5_1_global_route,global_route,$(B)/4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,detail_route,$(B)/5_1_global_route.odb))
 $(eval $(call stage,5_3_fill,fill,$(B)/5_2_detail_route.odb))
-endif
 
 # The ECO's first round reads the shift constraints with scan enable left free, the second the
 # functional ones.
@@ -101,6 +100,7 @@ $(B)/6_1_eco.odb: $(B)/6_1_eco.inputs
 	@grep -A3 -E '^(Router|Cells)' $(B)/6_1_eco.log || true
 
 $(eval $(call stage,6_final,eco,$(B)/6_1_eco.odb))
+endif
 
 # Layout streams
 # KLayout reads a run-time copy of the platform's technology, and the LEFs by their full paths.

@@ -29,7 +29,16 @@ $(B)/7_1_eco.odb: $(B)/7_1_eco.inputs
 	    || (tail -20 $(B)/7_1_eco.log; false)
 	@grep -E '^(Frozen|Nets|Logic|Registers|Register pins|Cells removed|Chain|Router)' $(B)/7_1_eco.log || true
 
-# The repair rounds of the layout flow follow, from the patched layout in place of the filled one
-$(B)/5_3_fill.odb: $(B)/7_1_eco.odb
-	cp $< $@
-	cp $(B)/7_1_eco.def $(B)/5_3_fill.def
+# Repair rounds on extracted wires, in shift and functional mode, and fill
+$(B)/shift_eco.sdc: constraints/shift.sdc
+	@mkdir -p $(@D)
+	grep -v 'set_case_analysis .*scan_en' $< > $@
+
+$(B)/6_final.inputs: $(B)/7_1_eco.odb flow/eco_rounds.tcl $(COMMON) constraints/func.sdc $(B)/shift_eco.sdc FORCE
+	$(inputs_hash)
+
+$(B)/6_final.odb: $(B)/6_final.inputs
+	@echo "Stage 6_final"
+	SHIFT_SDC=$(B)/shift_eco.sdc $(call PNR_RUN,flow/eco_rounds.tcl) > $(B)/6_final.log 2>&1 \
+	    || (tail -20 $(B)/6_final.log; false)
+	@grep -E '^(Held|Router|Cells)' $(B)/6_final.log || true

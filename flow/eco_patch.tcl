@@ -569,6 +569,9 @@ report_group_slacks "Hold at the fast corner, global routes before repair" min f
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_insts [$inst getName]]} {
         $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 set held_nets {}
@@ -580,7 +583,8 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design
-# The repair moves no cell and leaves the clock tree alone. It also pads hold where it sees a
+# The repair moves no cell and leaves the clock tree alone; it moves frozen cells all the same
+# unless they are locked. It also pads hold where it sees a
 # miss, and those buffers are taken out again, since the misses are those of the estimates.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
 set hold_buffers {}
@@ -595,11 +599,6 @@ if {[llength $hold_buffers]} {
 puts "Hold buffers of the setup repair taken out: [llength $hold_buffers]"
 foreach net $held_nets {
     $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 detailed_placement
 set repaired {}
@@ -634,4 +633,21 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top
     -droute_time_limit $route_time_limit -output_drc $build/7_1_eco_drc.rpt
 puts "Router violations: [detailed_route_num_drvs]"
 check_antennas
+
+# Name what the ECO added and touched, for the repair rounds that follow
+set file [open $build/7_1_eco_changes.tcl w]
+puts $file "# Instances and nets of the ECO, written by flow/eco_patch.tcl"
+puts $file "set eco_new_insts {"
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_insts [$inst getName]] && ![is_physical $inst]} {
+        puts $file "    {[$inst getName]}"
+    }
+}
+puts $file "}"
+puts $file "set eco_touched_nets {"
+foreach name [lsort [dict keys [dict merge $touched $repaired]]] {
+    puts $file "    {$name}"
+}
+puts $file "}"
+close $file
 save_stage 7_1_eco
