@@ -42,3 +42,9 @@ $(B)/6_final.odb: $(B)/6_final.inputs
 	SHIFT_SDC=$(B)/shift_eco.sdc $(call PNR_RUN,flow/eco_rounds.tcl) > $(B)/6_final.log 2>&1 \
 	    || (tail -20 $(B)/6_final.log; false)
 	@grep -E '^(Held|Router|Cells)' $(B)/6_final.log || true
+
+# Frozen table of the ECO's sign-off, from the frozen and the final layout
+.PHONY: eco-frozen
+eco-frozen: $(B)/6_final.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py $(ECO_BASE)/6_final.def $(B)/6_final.def --start-key '$$frozen/6_final.def' \
+	    --out signoff/hotelier_bfd_eco.frozen.toml

@@ -1,4 +1,4 @@
-include = "signoff/hotelier_bfd.limits.toml"
+include = ["signoff/hotelier_bfd.limits.toml", "signoff/hotelier_bfd_eco.frozen.toml"]
 design = "eco/design.json"
 
 [vars]
@@ -96,8 +96,3 @@ built = "$flow/views/hotelier_bfd_shift.sdc"
 committed = "views/1.1/hotelier_bfd.scan"
 built = "$flow/views/hotelier_bfd.scan"
 
-# What the ECO leaves as the frozen layout had it
-[frozen]
-start = "$frozen/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the refresh alert goes into the routed layout of release 1.0 as a functional ECO"
