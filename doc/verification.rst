@@ -159,7 +159,9 @@ Proof gaps of the rtl check
 The sign-off rtl check proves 19,982 of its 20,165 compare points on the
 layout of run 03. The other 183 are register next states that the prover
 leaves undecided. They rest on 64 random runs of 20,000 cycles, which show
-no difference. ``points.txt`` in the check's folder lists them.
+no difference. ``points.txt`` in the check's folder lists them. The count
+holds only while the prover's long pass ends within its time-out, as
+described under `Count on a slow or busy machine`_.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +231,200 @@ The equivalence job of ``make ci-equiv``, run on the synthesized netlist
 with the synthesis stages as hints, proves it equal to the RTL with
 scan_en at 0 in 11 s, with registers not paired one to one. The 183 points
 therefore stay listed as a gap of the rtl check, not as a known difference.
+
+Count on a slow or busy machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prover runs in two passes over the same compare points. A short pass,
+with a limit of 100 conflicts per point, leaves 279 points. A long pass,
+with 3,000 conflicts per point, proves 96 of them. The check stops the long
+pass after 120 s of wall-clock time multiplied by ``patience``, keeps the
+result of the short pass and still passes. Its only sign is a note that
+gives 279 points in place of 183. On a free core of the build machine the
+long pass takes 60 s to 72 s, so a core half as fast, or a check that gets
+half of its core, can report 279. A sign-off of the same commit on another
+machine, with SIGNOFF PASS and the same GDS and netlist sums, reported 279
+points with the same split by unit.
+
+The table lists the runs of ``signoff run signoff/hotelier_bfd.toml --only
+rtl`` that show it. The check's CPU was either left free, or one core was
+shared with three busy loops, or the run was held to a quarter of a core by
+a CPU quota. Load is the one-minute load average at the start of the run.
+Run 12 raised it with 20 busy loops pinned to one other core, and it stood
+at 25 while the long pass ran. Runs 1 to 12 used a copy of the configuration
+with ``patience`` set as shown, and runs 13 and 14 the committed file. Every
+run ended with one of two lists, the same 183 points or the same 279 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPU for the check
+     - patience
+     - ``-j``
+     - Load
+     - Long pass
+     - Points
+   * - 1
+     - free
+     - 1
+     - 4
+     - 0.1
+     - ended after 72 s
+     - 183
+   * - 2
+     - free
+     - 1
+     - 4
+     - 8.2
+     - ended after 60 s
+     - 183
+   * - 3
+     - free
+     - 1
+     - 1
+     - 3.0
+     - ended after 61 s
+     - 183
+   * - 4
+     - free
+     - 0.1
+     - 4
+     - 3.1
+     - ended after 62 s
+     - 183
+   * - 5
+     - one shared core
+     - 1
+     - 4
+     - 3.0
+     - stopped at 120 s
+     - 279
+   * - 6
+     - one shared core
+     - 1
+     - 4
+     - 8.2
+     - stopped at 120 s
+     - 279
+   * - 7
+     - one shared core
+     - 1
+     - 1
+     - 8.6
+     - stopped at 120 s
+     - 279
+   * - 8
+     - one shared core
+     - 3
+     - 4
+     - 4.9
+     - ended after 152 s
+     - 183
+   * - 9
+     - quarter core
+     - 1
+     - 4
+     - 9.1
+     - stopped at 120 s
+     - 279
+   * - 10
+     - quarter core
+     - 2
+     - 4
+     - 9.1
+     - stopped at 240 s
+     - 279
+   * - 11
+     - quarter core
+     - 4
+     - 4
+     - 9.1
+     - ended after 283 s
+     - 183
+   * - 12
+     - quarter core
+     - 1
+     - 4
+     - 20.0
+     - stopped at 120 s
+     - 279
+   * - 13
+     - free
+     - 4
+     - 4
+     - 6.0
+     - ended after 61 s
+     - 183
+   * - 14
+     - quarter core
+     - 4
+     - 4
+     - 6.0
+     - ended after 287 s
+     - 183
+
+Neither ``-j`` nor the load average changes the time-out, and a ``patience``
+below 1 does not shorten it (run 4). The count follows the time that the
+long pass needs, which depends on the speed of the core and on the share of
+it that the check gets, against 120 s times ``patience``. In the six full
+sign-off runs kept on the build machine, the release run among them, the
+long pass took 66 s to 297 s by the times of its command file and its log,
+and was never stopped, so a full run allows it more than 120 s. What sets
+that time in a full run was not found, and no full run was made with a
+limited CPU.
+
+The 96 points that only the long pass proves are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Points
+     - Logic
+   * - u_restart
+     - ``best``, ``checkpoint_weight``, bits 3 to 10 of ``final_weight``,
+       ``result``, ``restores``, ``stall``, ``trial``, ``stop``,
+       ``restart``, ``save``, ``copy_active``, ``first_iteration``,
+       ``scan_active``
+     - 47
+     - the boundary decision, which compares and stores the syndrome
+       weight, the sum of the four part counts
+   * - u_restart.u_scan
+     - ``list_count``, bits 1, 5, 7 and 8 of ``found_valid_s2``, bits 2
+       and 5 of ``slot_valid_s1``
+     - 12
+     - search for the first three hits over the lane counters, and the
+       list counts that add them up
+   * - u_weight
+     - ``part_count_q``, bits 2 to 8 of each of the four 9-bit part
+       counts, except ``part_count_q[15]`` and ``part_count_q[35]``
+     - 26
+     - sum of eight group counts
+   * - u_unload
+     - ``corrected``, bits 2 to 13 except bit 6
+     - 11
+     - running sum of the word counts
+
+None of these 96 points may be left undecided. Each is proved in every run
+whose long pass ends, so a count of 279 shows that the pass was stopped and
+says nothing about the design. Only the 183 points of the first table may
+stay undecided, for the reasons given above.
+
+``signoff/hotelier_bfd.toml`` sets ``patience = 4``, which gives the long
+pass 480 s and every other tool of the sign-off four times its time-out.
+No other setting of the configuration bounds or splits the proof, and a
+``[[retimed]]`` entry would only hand more points to the random runs. With
+the committed file, run 14 on a quarter of a core reports 183 points, where
+run 9 reports 279. The setting only adds time, so the result still depends
+on timing. A core more than about six times slower than a free core of the
+build machine, or a share of one that small, loses the 96 points again, and
+a tool that hangs takes four times as long to fail. If the check's note
+gives more than 183 points, run the check again on an idle machine with the
+following command, and accept the result only with 183 points::
+
+    signoff run signoff/hotelier_bfd.toml --only rtl -j 4 --out build/signoff/rtl
 
 Not covered
 -----------

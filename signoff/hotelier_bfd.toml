@@ -1,6 +1,10 @@
 include = "signoff/hotelier_bfd.limits.toml"
 design = "design.json"
 
+# Give the tools four times their time-outs, because the rtl check stops its 3,000-conflict
+# proof pass after 120 s and then leaves 96 provable points to the random runs
+patience = 4
+
 [vars]
 flow = "build/flow"
 workload = "test=workload,seed=1"
