@@ -1,6 +1,10 @@
 include = ["signoff/hotelier_bfd.limits.toml", "signoff/hotelier_bfd_eco.frozen.toml"]
 design = "eco/design.json"
 
+# Give the tools four times their time-outs, because the rtl check stops its 3,000-conflict
+# proof pass after 120 s and then leaves provable points to the random runs
+patience = 4
+
 [vars]
 flow = "build/eco/flow"
 frozen = "build/flow"
@@ -96,3 +100,25 @@ built = "$flow/views/hotelier_bfd_shift.sdc"
 committed = "views/1.1/hotelier_bfd.scan"
 built = "$flow/views/hotelier_bfd.scan"
 
+
+# Targets of the ECO, from the size of the synthesized change: 551 cells (483 gates and 68
+# registers) in the cones that the change gives new functions (build/eco/flow/7_0_eco_edits.log)
+[[goal]]
+figure = "cells_added"
+max = 716
+
+[[goal]]
+figure = "cells_removed"
+max = 551
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1653
