@@ -12,9 +12,9 @@ ECO_UNITS ?= u_regs u_load
 $(RTL_FILES): $(ECO_SRC)/patched
 
 # Cones that changed between the frozen and the patched synthesis
-$(B)/7_0_eco_edits.tcl: $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/6_final.def flow/eco_cones.py
+$(B)/7_0_eco_edits.tcl: $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/views/$(TOP).v flow/eco_cones.py
 	@echo "Finding the changed cones"
-	python3 flow/eco_cones.py $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/6_final.def \
+	python3 flow/eco_cones.py $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/views/$(TOP).v \
 	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --units $(ECO_UNITS) --out $@.new > $(B)/7_0_eco_edits.log 2>&1 || (cat $(B)/7_0_eco_edits.log; false)
 	@mv $@.new $@
 	@grep -E '^(Registers|Register|Output|Logic|Pins)' $(B)/7_0_eco_edits.log

@@ -12,9 +12,9 @@ from collections import defaultdict
 BOUNDARY_PATTERN = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram|fakeregfile)")
 FLOP_PATTERN = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$")
 
-INSTANCE = re.compile(r"^  (\S+) (\\\S+ |\S+)\s*\((.*?)\n  \);", re.M | re.S)
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w.$\[\]]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
-DECLARATION = re.compile(r"^  (input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", re.M)
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", re.M)
 
 
 def plain(name):
@@ -79,6 +79,8 @@ class Netlist:
         for net in self.ports["input"]:
             self.driver[net] = ("port", net)
         for master, name, body in INSTANCE.findall(text):
+            if master in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
             name = plain(name)
             pins = {}
             for pin, value in CONNECTION.findall(body):
@@ -88,6 +90,8 @@ class Netlist:
                         pins[f"{pin}[{index}]"] = net
                 elif value:
                     pins[pin] = plain(value)
+            if not pins:
+                continue
             if master not in outputs:
                 raise SystemExit(f"FAIL: no LEF gives the pins of {master}")
             self.cells[name] = (master, pins)
@@ -148,7 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old", help="synthesized netlist of the frozen design")
     parser.add_argument("new", help="synthesized netlist of the changed design")
-    parser.add_argument("routed", help="DEF of the frozen routed layout")
+    parser.add_argument("routed", help="netlist of the frozen routed layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, for the cells' functions")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns for each comparison")
@@ -162,11 +166,8 @@ def main():
     new = Netlist(args.new, outputs)
 
     # Cells of the routed layout, by name
-    print(f"Reading {args.routed}", flush=True)
-    text = open(args.routed).read()
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    routed = {plain(name.replace("\\", "")): master
-              for name, master in re.findall(r"^    - (\S+) (\S+)", components, re.M)}
+    layout = Netlist(args.routed, outputs)
+    routed = {name: master for name, (master, pins) in layout.cells.items()}
 
     # Number every net that a register, macro or output port reads, in both netlists
     table = {}
@@ -324,6 +325,15 @@ def main():
         raise SystemExit("FAIL: removed registers or changed output ports are not handled: "
                          + " ".join(removed_registers + changed_ports))
 
+    layout_values = {}
+    layout_support = {}
+
+    def same_as_layout(routed_net, net):
+        layout.key(routed_net, table)
+        new.key(net, table)
+        return (support(layout, routed_net, layout_support) <= support(new, net, new_support)
+                and simulate(layout, routed_net, layout_values) == simulate(new, net, new_values))
+
     # Map a signal of the new netlist onto the routed layout, adding the cells that it lacks
     added_cells = {}
     references = {}
@@ -354,8 +364,10 @@ def main():
                         if driver[0] in routed:
                             found = ("pin", driver[0], driver[1])
                         break
-                    old_master = old.cells[driver[0]][0]
-                    if driver[0] in routed and function_class(routed[driver[0]]) == function_class(old_master):
+                    # Layout repair rebuilt some logic under old names, so a net of the layout is
+                    # taken only where it computes what the new netlist's net computes.
+                    routed_net = layout.cells.get(driver[0], (None, {}))[1].get(driver[1])
+                    if routed_net is not None and same_as_layout(routed_net, top):
                         found = ("pin", driver[0], driver[1])
                         break
             if found is None and new.is_boundary(source[0]):
