@@ -69,13 +69,13 @@ proc eco_net {reference} {
     lassign $reference kind name pin
     switch $kind {
         new {
-            set net [$block findNet "eco_$name"]
+            set net [$block findNet [escaped "eco_$name"]]
             if {$net eq "NULL"} {
                 error "new net eco_$name was not created"
             }
         }
         pin {
-            set inst [$block findInst $name]
+            set inst [$block findInst [escaped $name]]
             if {$inst eq "NULL"} {
                 error "no instance $name in the routed layout"
             }
@@ -113,15 +113,23 @@ proc port_buffer {bterm} {
     global block db input_buffer new_insts
     set name [$bterm getName]
     set port_net [$bterm getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $input_buffer] "eco_input_$name"]
+    set buffer [odb::dbInst_create $block [$db findMaster $input_buffer] [escaped "eco_input_$name"]]
     lappend new_insts $buffer
     $port_net setDoNotTouch 0
     [$buffer findITerm A] connect $port_net
     $port_net setDoNotTouch 1
-    set net [odb::dbNet_create $block "eco_input_$name"]
+    set net [odb::dbNet_create $block [escaped "eco_input_$name"]]
     [$buffer findITerm Y] connect $net
     touch $port_net
     touch $net
+
+    # Place it at its port, as the flow places the buffers of the ports
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$box xMin]))}] \
+        [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$box yMin]))}]
+    $buffer setPlacementStatus PLACED
+    dict set ::port_buffers [$buffer getName] 1
     return $net
 }
 
@@ -138,6 +146,11 @@ proc connect {inst pin net} {
     touch $net
 }
 
+# Write brackets in new names escaped, as the netlist reader stores the frozen names
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # Name a new cell apart from the frozen ones
 proc eco_name {name} {
     global block
@@ -146,6 +159,7 @@ proc eco_name {name} {
     } else {
         set name "${name}_eco"
     }
+    set name [escaped $name]
     if {[$block findInst $name] ne "NULL"} {
         error "instance $name exists already"
     }
@@ -154,13 +168,14 @@ proc eco_name {name} {
 
 # Create the new nets
 set input_buffer BUFx3_ASAP7_75t_R
+set port_buffers {}
 set eco_padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
 set new_insts {}
 foreach name $eco_nets {
-    if {[$block findNet "eco_$name"] ne "NULL"} {
+    if {[$block findNet [escaped "eco_$name"]] ne "NULL"} {
         error "net eco_$name exists already"
     }
-    odb::dbNet_create $block "eco_$name"
+    odb::dbNet_create $block [escaped "eco_$name"]
 }
 puts "Nets created: [llength $eco_nets]"
 
@@ -206,12 +221,12 @@ foreach register $eco_registers {
         error "register $name is a $master_name, which has no scan twin here"
     }
     set master [$db findMaster [regsub $plain_flop $master_name $scan_flop]]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [escaped $name]]
     lappend new_insts $inst
     lappend new_registers $inst
     foreach {pin reference} $connections {
         if {[lindex $reference 0] eq "clock"} {
-            dict set register_clocks $name [lmap peer [lindex $reference 1] { $block findInst $peer }]
+            dict set register_clocks [escaped $name] [lmap peer [lindex $reference 1] { $block findInst [escaped $peer] }]
         } else {
             connect $inst $pin [eco_net $reference]
         }
@@ -222,7 +237,7 @@ puts "Registers created: [llength $eco_registers]"
 # Give the changed register and macro pins their new signals
 foreach change $eco_changed_pins {
     lassign $change name pin reference
-    set inst [$block findInst $name]
+    set inst [$block findInst [escaped $name]]
     if {$inst eq "NULL"} {
         error "no instance $name in the routed layout"
     }
@@ -272,8 +287,8 @@ sweep
 
 # Put each new cell at the middle of the cells it connects to
 # Cells that connect only to new cells take their places from those, in later passes.
-set placed {}
-set waiting $new_insts
+set placed $port_buffers
+set waiting [lmap inst $new_insts { expr {[dict exists $port_buffers [$inst getName]] ? [continue] : $inst} }]
 for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
     set still {}
     foreach inst $waiting {
@@ -330,7 +345,7 @@ set moved_to_slots 0
 set slots_stretched {}
 foreach inst $new_insts {
     set unit [unit_of [$inst getName]]
-    if {![dict exists $slots $unit]} {
+    if {![dict exists $slots $unit] || [dict exists $port_buffers [$inst getName]]} {
         continue
     }
     set stretch [expr {max(1.0, double([dict get $new_width $unit]) / [dict get $removed_width $unit])}]
