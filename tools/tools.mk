@@ -10,6 +10,7 @@ PNR := laypnr
 PNR_RUN = $(PNR) -no_splash -exit -threads $(THREADS) $(1)
 # Timer settings of the timing models and their check
 PNR_MODEL_TIMING := tools/model_timing.tcl
+PNR_ECO_REPAIR := tools/eco_repair.tcl
 
 # Simulation and equivalence
 SIM := poppy
