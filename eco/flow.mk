@@ -20,12 +20,12 @@ $(B)/7_0_eco_edits.tcl: $(ECO_BASE)/1_synth.v $(B)/1_synth.v $(ECO_BASE)/views/$
 	@grep -E '^(Registers|Register|Output|Logic|Pins)' $(B)/7_0_eco_edits.log
 
 # Edits, placement of the new cells and routing of the touched nets
-$(B)/7_1_eco.inputs: $(ECO_BASE)/6_final.odb $(B)/7_0_eco_edits.tcl flow/eco_patch.tcl $(COMMON) constraints/func.sdc FORCE
+$(B)/7_1_eco.inputs: $(ECO_BASE)/6_final.odb $(B)/7_0_eco_edits.tcl flow/eco_patch.tcl $(PNR_ECO_REPAIR) $(COMMON) constraints/func.sdc FORCE
 	$(inputs_hash)
 
 $(B)/7_1_eco.odb: $(B)/7_1_eco.inputs
 	@echo "Stage 7_1_eco"
-	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(B)/7_0_eco_edits.tcl $(call PNR_RUN,flow/eco_patch.tcl) > $(B)/7_1_eco.log 2>&1 \
+	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(B)/7_0_eco_edits.tcl ECO_REPAIR=$(PNR_ECO_REPAIR) $(call PNR_RUN,flow/eco_patch.tcl) > $(B)/7_1_eco.log 2>&1 \
 	    || (tail -20 $(B)/7_1_eco.log; false)
 	@grep -E '^(Frozen|Nets|Logic|Registers|Register pins|Cells removed|Chain|Router)' $(B)/7_1_eco.log || true
 
@@ -34,12 +34,12 @@ $(B)/shift_eco.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	grep -v 'set_case_analysis .*scan_en' $< > $@
 
-$(B)/6_final.inputs: $(B)/7_1_eco.odb flow/eco_rounds.tcl $(COMMON) constraints/func.sdc $(B)/shift_eco.sdc FORCE
+$(B)/6_final.inputs: $(B)/7_1_eco.odb flow/eco_rounds.tcl $(PNR_ECO_REPAIR) $(COMMON) constraints/func.sdc $(B)/shift_eco.sdc FORCE
 	$(inputs_hash)
 
 $(B)/6_final.odb: $(B)/6_final.inputs
 	@echo "Stage 6_final"
-	SHIFT_SDC=$(B)/shift_eco.sdc $(call PNR_RUN,flow/eco_rounds.tcl) > $(B)/6_final.log 2>&1 \
+	SHIFT_SDC=$(B)/shift_eco.sdc ECO_REPAIR=$(PNR_ECO_REPAIR) $(call PNR_RUN,flow/eco_rounds.tcl) > $(B)/6_final.log 2>&1 \
 	    || (tail -20 $(B)/6_final.log; false)
 	@grep -E '^(Held|Router|Cells)' $(B)/6_final.log || true
 

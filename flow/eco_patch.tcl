@@ -113,7 +113,7 @@ proc port_buffer {bterm} {
     global block db input_buffer new_insts
     set name [$bterm getName]
     set port_net [$bterm getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $input_buffer] [escaped "eco_input_$name"]]
+    set buffer [odb::dbInst_create $block [$db findMaster $input_buffer] [escaped "eco_input_${name}_buffer"]]
     lappend new_insts $buffer
     $port_net setDoNotTouch 0
     [$buffer findITerm A] connect $port_net
@@ -598,10 +598,10 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design
-# The repair moves no cell and leaves the clock tree alone; it moves frozen cells all the same
-# unless they are locked. It also pads hold where it sees a
-# miss, and those buffers are taken out again, since the misses are those of the estimates.
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
+# The repair moves no frozen cell and leaves the clock tree alone. It also pads hold where it sees
+# a miss, and those buffers are taken out again, since the misses are those of the estimates.
+source $::env(ECO_REPAIR)
+eco_setup_repair $setup_margin
 set hold_buffers {}
 foreach inst [$block getInsts] {
     if {![dict exists $frozen_insts [$inst getName]] && [string match hold* [$inst getName]]} {

@@ -49,11 +49,11 @@ puts "Held: [llength $held_insts] cells and [llength $held_nets] nets"
 # the scan inputs and along the chains is repaired, and the functional round follows.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set routing [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer]
+source $::env(ECO_REPAIR)
 read_sdc $::env(SHIFT_SDC)
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction -route_args $routing
+eco_routed_repair "" $hold_margin $extraction $routing
 read_sdc $func_sdc
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extraction -route_args $routing
+eco_routed_repair $setup_margin $hold_margin $extraction $routing
 
 # Release the frozen layout
 foreach inst $held_insts {
