@@ -184,12 +184,12 @@ $(B)/floorplan_check.log: $(B)/3_2_scan_stitch.odb checks/floorplan_check.tcl $(
 clean:
 	rm -rf $(B)
 
-# Whole sign-off of the routed block and the project's own checks on it
+# Whole sign-off of both releases and the project's own checks on their layouts
 # The own checks read the final layout in place of the stitched one.
 SIGNOFF_OUT := build/signoff/$(TOP)
 .PHONY: signoff signoff-run signoff-own pictures
 
-signoff: signoff-run signoff-own
+signoff: signoff-run signoff-own eco-signoff
 
 signoff-run: signoff-files
 	signoff run signoff/hotelier_bfd.toml --out $(SIGNOFF_OUT)

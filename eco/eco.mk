@@ -29,3 +29,28 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.inputs
 .PHONY: eco-layout
 eco-layout: eco-src
 	$(MAKE) final views signoff-files FLOW_KIND=eco FLOW_BUILD=$(ECO_BUILD)/flow
+
+# Sign-off of release 1.1 and the project's own checks on its layout
+# The starting utilization is a figure of the floorplan, which the ECO keeps, so its check runs on
+# release 1.0's layout alone.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_OWN := FLOW_KIND=eco FLOW_BUILD=$(ECO_FLOW) CI_BUILD=$(ECO_BUILD)/ci CAPTURE_BUILD=$(ECO_BUILD)/capture
+.PHONY: eco-signoff eco-signoff-run eco-own
+
+eco-signoff: eco-signoff-run eco-own
+
+eco-signoff-run: eco-layout
+	signoff run signoff/hotelier_bfd_eco.toml --out build/signoff/hotelier_bfd_eco
+
+eco-own: eco-layout
+	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final $(ECO_OWN)
+	$(MAKE) ci-latency xcheck CI_RTL="$(ECO_RTL)" DESIGN_JSON=eco/design.json BENCH_BUILD=$(ECO_BUILD)/bench $(ECO_OWN)
+	$(MAKE) check-lef check-lib check-pin-map scan-capture $(ECO_OWN)
+	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(ECO_FLOW)/6_final_$(corner).log)
+
+# Function of the patched copy in continuous integration
+.PHONY: ci-eco
+ci-eco: eco-src
+	$(call signoff_partial,--only $(CI_FUNCTION_CHECKS),$(CI_BUILD)/eco_function)
+ci-eco: CI_SIGNOFF := signoff/hotelier_bfd_eco.toml
