@@ -44,10 +44,20 @@ SRAM macros' typical-only views are estimates.
      - 60 tracks on 60 gcell edges, over the reserve only
      - 0 router violations, DRC deck clean
      - 40,322 cells, 60.3% utilization, die 16,195 um2
+   * - 04 refresh alert ECO
+     - 050f4b5
+     - ECO on run 03's routed layout, GDS, views, sign-off of the ECO configuration
+     - +6.7 ps (sign-off)
+     - 0
+     - +9.4 ps (sign-off)
+     - 1 track on 1 gcell edge in the ECO's incremental route
+     - 0 router violations, DRC deck clean
+     - 40,834 cells, 60.7% utilization, die 16,195 um2
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
-``03_paths/``, and ``regression.rst``. The sign-off figures of run 03 stand
+``03_paths/``, ``04_refresh_alert_eco.rst`` with ``04_eco_area.png``,
+``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own
 pictures of run 03.
