@@ -10,7 +10,10 @@ the block specification.
 The layout described here is run 03, built in ``build/flow`` by ``make final
 views``. Sign-off figures are from the whole sign-off of that layout, also
 called run 03, which gave SIGNOFF PASS with the release bars (release 1.0
-in the release notes).
+in the release notes). Release 1.1 adds the refresh alert by an ECO on that
+layout (run 04). Its outline, pins, abstract and power grid are those of
+release 1.0, and what differs for you is listed under Release 1.1 at the
+end of these notes.
 
 Outline and placement
 ---------------------
@@ -553,3 +556,30 @@ estimates until characterized memory views exist.
   and 67.6 of 83.0 mW on the restore workload run.
 * The IR drop, whose worst points lie at the oscillation-counter SRAMs, and
   so the share left to the level above.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from the layout of release 1.0 by ``make eco-layout``
+into ``build/eco/flow``, and its views are committed in ``views/1.1/``,
+beside those of release 1.0. Take all views of one release together.
+
+* The abstract is byte for byte that of release 1.0, and the pin map above
+  holds for both.
+* The timing models and constraints are written from the ECO layout in the
+  same way. The reference pins of the constraints are
+  ``u_synd_rf.rows[712]$_DFF_P_/CLK`` for core_clk (mean arrival 168.7 /
+  122.3 / 97.5 ps at SS / TT / FF) and
+  ``u_reg_port.reg_rdata[21]$_DFFE_PP_/CLK`` for fab_clk (54.7 / 40.1 /
+  32.3 ps). fab_clk arrives 3.2 ps later at SS than in release 1.0, since
+  six new register port flops joined its tree.
+* The scan description has 6,340 flops. Chain 14 is now the longest, with
+  467 flops, so a shift takes 467 cycles.
+* Power on the workload test is 83.8 mW at TT and the IR drop 1.76%, both
+  estimates, against 83.7 mW and 1.76% for release 1.0. Budget the higher
+  of the figures given under Power for either release.
+* Setup slack at SS is +6.7 ps and hold slack at FF +9.4 ps (run 04
+  sign-off), against +50.5 ps and +11.1 ps. The new logic of the alert
+  counter sets the setup figure, inside the block, so no port budget
+  changes.
+
