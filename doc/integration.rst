@@ -579,7 +579,8 @@ beside those of release 1.0. Take all views of one release together.
   estimates, against 83.7 mW and 1.76% for release 1.0. Budget the higher
   of the figures given under Power for either release.
 * Setup slack at SS is +6.7 ps and hold slack at FF +9.4 ps (run 04
-  sign-off), against +50.5 ps and +11.1 ps. The new logic of the alert
-  counter sets the setup figure, inside the block, so no port budget
-  changes.
+  sign-off), against +50.5 ps and +11.1 ps. The worst setup path now runs
+  from dec_ready to the framing error counter, since the status strobe that
+  dec_ready gates also enables the new alert counter. The port budgets are
+  those of release 1.0 and still met.
 

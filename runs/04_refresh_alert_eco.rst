@@ -164,6 +164,14 @@ cyan. The change stays in the register unit's area north-east of the
 register file, with the working copy of the threshold beside the load
 unit's configuration flops further south.
 
+The worst setup path at SS runs from dec_ready to
+``u_regs.framing_errors[19]``, a frozen counter, at +6.7 ps: the status
+strobe that dec_ready gates now also enables REFRESH_ALERTS and sets
+IRQ_STATUS bit 2, and the extra load slows the frozen path that it shares.
+Next come ``u_load.refresh_threshold`` from cw_valid at +13.7 ps. The worst
+hold path at FF is a frozen one inside the syndrome register file
+(``shadow`` to ``rows``), at +9.4 ps.
+
 Sign-off
 --------
 
