@@ -36,6 +36,7 @@ xcheck:
 
 # Every run of the testbench, built as the sign-off builds it
 bench-build:
+	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module bfd_tb --Mdir $(BENCH_BUILD)/verilator -o bfd_tb \
 	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -20 $(BENCH_BUILD)/verilator.log; false)
