@@ -65,22 +65,35 @@ suspect-scan cases. All twelve runs pass in 2.5 s of simulation. Coverage
 is 100% of the RTL's lines and branches. Of the drawn mutants, 29 of 30 over
 all modules and 18 of 20 in control logic are caught.
 
-Three mutants survive. A reading of the RTL finds that no port can show any
-of them, so no test was added for them. ``make mutant-proofs`` applies each
-patch in ``tests/mutants`` to a copy of the RTL and proves the mutated unit
-equal to the unchanged one from a reset of two cycles. A unit holds the
-module with the mutant and the modules that read the changed signals, wired
-as in the top (``tests/mutants/bfd_*_unit.sv``). Every other input of the
-unit is free, so equality at its ports carries over to the ports of the top.
-The figures in the table are from ``make mutant-proofs`` at the commit that
-added the proofs. Two mutants are neither killed nor proved, and remain
-weaknesses of the testbench.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three mutants survive. For each one the input sequence that makes the
+changed term matter was worked out from the specification and the RTL. In
+every case the effect dies out inside the block before a port can show it, so
+no directed test can catch the mutant, and none was added. ``make
+mutant-proofs`` applies each patch in ``tests/mutants`` to a copy of the RTL
+and proves the mutated unit equal to the unchanged one from a reset of two
+cycles. A unit holds the module with the mutant and the modules that read
+the changed signals, wired as in the top (``tests/mutants/bfd_*_unit.sv``).
+Every other input of the unit is free, so equality at its ports carries over
+to the ports of the top. The figures in the table are from ``make
+mutant-proofs`` at the commit that proved ``sched_sample_drain``. One
+mutant is neither killed nor proved, and remains a weakness of the
+verification.
+
+The three are survivors 29, 106 and 107 of the sign-off's mutant check. The
+check counts a mutant as caught only when a run fails, so it still lists
+them after the proofs: ``signoff run signoff/hotelier_bfd.toml --only
+mutants`` at the commit that proved ``sched_sample_drain`` catches 29 of 30
+mutants over all modules and 18 of 20 in control logic, and replaces one
+more in control logic that its own proof finds equal.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no port shows it
+     - Sequence and why no port shows it
      - Outcome
    * - ``slot_group_s1[8]`` stuck at 0 in the suspect scan's lane of the
        first bit found for count 3, at position 21 (``scan_lane_group``)
@@ -88,29 +101,68 @@ weaknesses of the testbench.
        groups hold no hit, which cannot happen, because stage S2 reads the
        counters that stage S1 read one cycle earlier
      - proved in the lanes and restart controller: EQUIVALENT (exit status
-       0) after 652 s
-   * - ``sample`` on every drain cycle of the sequencer
-       (``sched_sample_drain``)
-     - the extra samples are overwritten before the boundary, or reach the
-       weight only after the decision has used it
-     - weakness: the proof in the sequencer, syndrome weight and restart
-       controller ends undecided (exit status 2) after 1,417 s, because
-       the count registers of the two designs differ between boundaries
-   * - ``stop`` removed from the sequencer's ``kill``
-       (``sched_kill_stop``)
-     - the two columns issued at the final boundary still write their flips,
-       but the unload unit reads those columns at the same edge and gets the
-       old words, and the next load rewrites every column and clears the
-       syndrome
-     - weakness: no proof was run, because the mutant changes the writes to
-       the decision and counter memories, which the equivalence checker
-       compares at the macro pins
+       0) after 631 s
+   * - ``sample`` on every drain cycle of the sequencer, not only at drain
+       count 1 (``sched_sample_drain``)
+     - the weight is sampled in all seven drain cycles after an iteration
+       and all three after a load. The samples before count 1 are
+       overwritten by it. The sample at count 0 sees the same rows, because
+       the last syndrome write lands before count 1, and it reaches the part
+       counts only at the end of the cycle of ``decide``. The weight read at
+       ``decide`` is therefore the same, and the restart controller reads the
+       weight in no other cycle
+     - proved in the sequencer and syndrome weight, in three steps: each
+       netlist against its own RTL (EQUIVALENT after 5 s and 4 s), then the
+       mutated netlist against the unchanged one (EQUIVALENT after 65 s).
+       The restart controller is proved equal to a copy that reads its
+       weight only in the cycle of ``decide`` (``restart_weight_gate``,
+       EQUIVALENT after 2 s)
+   * - ``stop`` removed from the sequencer's ``kill`` (``sched_kill_stop``)
+     - when decoding ends with any result, ``stop`` rises one cycle after
+       ``decide``, with column 0 in stage R and column 1 in stage I. The
+       mutant lets both reach stage F, so they write their flips to the
+       decision and counter memories two and three cycles after ``stop``,
+       and to the syndrome. The unload unit reads columns 0 and 1 at those
+       same two edges whatever dec_ready does, because its output stages
+       are empty at the start of every frame, and a read of the address
+       being written returns the old word. The next load rewrites every
+       column and counter and clears the syndrome. The iteration count is
+       not changed, because ``stop`` never arrives while column 71 is issued
+     - weakness: not proved. The changed words stay in the memories through
+       the unload of 65 beats until the next load rewrites them. The
+       checker compares the memories at their macro pins, where the writes
+       differ, so the unit has to be the whole top with the six register
+       files as logic (169,212 cells, 55,798 registers). Its proof, the
+       unchanged netlist against the mutated one, run by hand, ended
+       undecided (exit status 2) after 1,106 s with 21,678 registers not
+       related
 
-The unit proof is seen to fail on a mutant that the unit's ports can show.
-With the same bit stuck in the lane of the third bit found, which is used
-when the first two groups hold one hit each, the same make rule on a scratch
-patch ends NOT-EQUIVALENT (exit status 1) after 753 s, with the difference
-on ``counter_write``.
+``bfd_drain_unit`` shows the weight only in the cycle of ``decide``. The two
+proofs of ``sched_sample_drain`` carry over to the top together, because the
+restart controller is the only reader of the weight and the syndrome weight
+the only reader of ``sample``. A proof in one step, the reference of the RTL
+against the mutated netlist, ended undecided (exit status 2) after 1,417 s in
+a unit with the restart controller, and after 1,021 s in a trial with the
+sequencer and syndrome weight alone. The checker then has to match two different adder
+trees of the weight while it searches for the relation between the count
+registers, which differ between boundaries. The two netlists of the last
+step have alike adder trees.
+
+Each unit proof is seen to fail on a change that its ports can show. With
+the same bit stuck in the lane of the third bit found, which is used when
+the first two groups hold one hit each, the proof of ``scan_lane_group`` ends
+NOT-EQUIVALENT (exit status 1) after 753 s, with the difference on
+``counter_write``. The netlist step of ``sched_sample_drain`` on a scratch
+patch that samples at drain count 2 ends NOT-EQUIVALENT after 5 s, and the
+proof of ``restart_weight_gate`` on a copy that adds 1 to the weight in the
+cycle of ``decide`` ends NOT-EQUIVALENT after 3 s.
+
+Both sequencer mutants were also run side by side with the RTL in a scratch
+copy of the testbench that compared every output in every cycle, over the
+twelve runs and six regression seeds of 300 codewords each. The mutants
+acted in every run (other memory writes in 12 to 560 cycles of a run, other
+samples in 154 to 25,970 cycles), and no output differed. That bench is not
+kept in the repository.
 
 Other checks
 ------------
@@ -150,8 +202,9 @@ Other checks
        no mismatch with the reference model (runs/regression.rst)
    * - Mutant proofs
      - ``make mutant-proofs``
-     - the proofs of the surviving mutants above; the target fails while one
-       proof is undecided
+     - the proofs of the surviving mutants above, and the unproved one named
+       as a weakness; the target fails if any proof is not decided
+       EQUIVALENT
 
 Proof gaps of the rtl check
 ---------------------------
@@ -439,12 +492,11 @@ sign-off crossing check covers structurally.
 
 The mutant proofs hold at the ports of their units and rely on the top
 connecting the units' modules as the unit files do. No test or proof covers
-the two surviving mutants of the sequencer, ``sample`` on every drain cycle
-and ``stop`` removed from ``kill``. Each patch in ``tests/mutants`` restates
-a surviving mutant by hand. For the suspect scan the sign-off's mutant list
-gives the file, the line, the level (0) and the register bit
-(``slot_group_s1[8]``, bit 3 of a 7-bit lane term), but neither the found
-index nor the bit position, so the patch assumes the first bit found and
-position 21. If the drawn mutant lies in the lane of the third bit found,
+the surviving mutant of the sequencer that removes ``stop`` from ``kill``.
+Each mutant's patch in ``tests/mutants`` restates it by hand. For the
+suspect scan the sign-off's mutant list gives the file, the line, the level
+(0) and the register bit (``slot_group_s1[8]``, bit 3 of a 7-bit lane
+term), but neither the found index nor the bit position, so the patch
+assumes the first bit found and position 21. If the drawn mutant lies in the lane of the third bit found,
 it can be seen at the ports (the unit proof of that variant shows a
 difference) and the testbench misses it.

@@ -1,6 +1,6 @@
-// Sequencer, syndrome weight and restart controller
+// Sequencer and syndrome weight
 
-module bfd_sample_unit
+module bfd_drain_unit
   import bfd_pkg::*;
 (
   input  logic                                clk,
@@ -16,6 +16,10 @@ module bfd_sample_unit
   output logic                                decide,
   output logic                                first_boundary,
   output logic                                iteration_limit,
+  input  logic                                stop,
+  input  logic                                restart,
+  input  logic                                scan_active,
+  input  logic                                copy_active,
   output logic [COLUMN_BITS-1:0]              column_p,
   output logic                                decode_p,
   output logic                                restore_p,
@@ -52,22 +56,8 @@ module bfd_sample_unit
   // Syndrome weight
   input  logic [ROWS-1:0][LANES-1:0]          rows,
 
-  // Restart controller
-  input  logic [3:0]                          max_trials,
-  input  logic [3:0]                          stall_window,
-  output logic                                stop,
-  output logic                                restart,
-  output logic                                save,
-  output logic                                copy_active,
-  output logic                                scan_active,
-  input  logic [LANES-1:0][COUNTER_BITS-1:0]  counter_p,
-  input  logic [LANES-1:0][COUNTER_BITS-1:0]  counter_f,
-  output logic [2:0]                          suspect_match,
-  output logic [2:0]                          suspect_forced,
-  output logic [2:0][COLUMN_BITS-1:0]         suspect_lane,
-  output logic [1:0]                          result,
-  output logic [3:0]                          restores,
-  output logic [WEIGHT_BITS-1:0]              final_weight
+  // Weight at the boundary
+  output logic [WEIGHT_BITS-1:0]              boundary_weight
 );
 
   logic                   sample;
@@ -132,32 +122,9 @@ module bfd_sample_unit
     .weight (weight)
   );
 
-  bfd_restart u_restart (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .load_first      (load_first),
-    .max_trials      (max_trials),
-    .stall_window    (stall_window),
-    .decide          (decide),
-    .weight          (weight),
-    .first_boundary  (first_boundary),
-    .iteration_limit (iteration_limit),
-    .stop            (stop),
-    .restart         (restart),
-    .save            (save),
-    .copy_active     (copy_active),
-    .scan_active     (scan_active),
-    .column_p        (column_p),
-    .decode_p        (decode_p),
-    .restore_p       (restore_p),
-    .counter_p       (counter_p),
-    .counter_f       (counter_f),
-    .suspect_match   (suspect_match),
-    .suspect_forced  (suspect_forced),
-    .suspect_lane    (suspect_lane),
-    .result          (result),
-    .restores        (restores),
-    .final_weight    (final_weight)
-  );
+  // Show the weight only in the cycle that decides on it
+  // The restart controller reads the weight in that cycle alone, which the proof of
+  // restart_weight_gate shows, so the weight of other cycles reaches no port of the top.
+  assign boundary_weight = decide ? weight : '0;
 
 endmodule
