@@ -34,9 +34,12 @@ def main():
     added = sorted(name for name in final if name not in start)
     registers = [name for name in added if final[name].startswith("SDF")]
     leaves = [name for name in added if re.match(r"eco_clknet_.*_buffer$", name)]
-    moved_or_resized = [name for name in start if name in final and start[name] != final[name]]
-    if moved_or_resized:
-        raise SystemExit(f"FAIL: {len(moved_or_resized)} frozen cells changed size, such as {moved_or_resized[0]}")
+    # A frozen cell of another size is no exception that this table gives; the sign-off's frozen
+    # check judges moves. Seen to fail on a copy of the final DEF with _12730_ made an INVx3:
+    # "FAIL: 1 frozen cells changed size, such as _12730_".
+    resized = [name for name in start if name in final and start[name] != final[name]]
+    if resized:
+        raise SystemExit(f"FAIL: {len(resized)} frozen cells changed size, such as {resized[0]}")
     print(f"Removed: {len(removed)}, new registers: {len(registers)}, new leaf buffers: {len(leaves)}")
 
     with open(args.out, "w") as out:
