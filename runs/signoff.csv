@@ -14,3 +14,18 @@ hotelier_bfd,setup_slack_ns,0.050455
 hotelier_bfd,synth_cells,34409
 hotelier_bfd,timed_endpoints,27006
 hotelier_bfd,wire_length_um,508214
+hotelier_bfd_eco,bench_cycles,11815
+hotelier_bfd_eco,bench_iteration_cycles,79
+hotelier_bfd_eco,cell_area_um2,5964.5
+hotelier_bfd_eco,core_area_um2,15099.8
+hotelier_bfd_eco,die_area_um2,16195
+hotelier_bfd_eco,excepted_endpoints,500
+hotelier_bfd_eco,exceptions,23
+hotelier_bfd_eco,hold_slack_ns,0.009359
+hotelier_bfd_eco,max_delays_ns,14.941
+hotelier_bfd_eco,period_ns,0.941
+hotelier_bfd_eco,power_mw,83.8125
+hotelier_bfd_eco,setup_slack_ns,0.006671
+hotelier_bfd_eco,synth_cells,34724
+hotelier_bfd_eco,timed_endpoints,27278
+hotelier_bfd_eco,wire_length_um,519918

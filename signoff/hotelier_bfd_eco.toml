@@ -122,3 +122,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1653
+
+# Deliberate fault that the refresh alert's tests must catch, planted in a copy of the project
+[[fault]]
+name = "alert_ignores_restores"
+build = "sed -i 's/(status_restores != 4.d0) | //' build/eco/src/rtl/bfd_regs.sv"
+fails = "bench"
