@@ -24,3 +24,15 @@ drawn for. A class aims at an outcome but does not force it, so some frames
 of a class end elsewhere.
 
 .. include:: regression_summary.rst
+
+Release 1.1
+-----------
+
+The same 96 seeds ran on the patched design of release 1.1 (``make regress
+DESIGN_JSON=eco/design.json REGRESS_BUILD=build/eco/regress
+REGRESS_JOBS=7``, patches of commit 5de9752), with the refresh threshold
+drawn near each codeword's corrected count, off, or anywhere in its field.
+After every status beat the bench reads IRQ_STATUS and REFRESH_ALERTS and
+compares them with the model. All 96 seeds passed: 192,000 frames, 176,630
+codewords decoded, 27,095 refresh alerts, no mismatched frame, in 597 s of
+wall time. The summary is ``regression_1.1_summary.rst``.
