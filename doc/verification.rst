@@ -65,6 +65,54 @@ suspect-scan cases. All twelve runs pass in 2.5 s of simulation. Coverage
 is 100% of the RTL's lines and branches. Of the drawn mutants, 29 of 30 over
 all modules and 18 of 20 in control logic are caught.
 
+Refresh alert of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The refresh alert is tested from the interface description by the patched
+testbench and model (``eco/refresh_alert_tb.patch``,
+``eco/refresh_alert_model.patch``), which ``make eco-src`` applies with the
+RTL patch to a copy in ``build/eco/src``. Its runs are listed in
+``eco/design.json``: the registers run becomes ``+test=registers,refresh``,
+which runs the register test and then the refresh test. The refresh test
+checks, against the model:
+
+* thresholds of 0, 1, exactly the corrected count of a codeword and one
+  above it, the field's 14 bits, and a codeword with nothing to correct,
+* codewords corrected after restores with a corrected count below the
+  threshold and with the comparison off,
+* results 1, 2 and 3 with restores and corrected bits that would raise the
+  alert under result 0,
+* REFRESH_THRESHOLD writes that meet the first beat of a codeword, where it
+  accepts either outcome that the rule for configuration during a decode
+  allows and reports which one each write took, and a write during a decode,
+* IRQ_ENABLE bit 2 and reg_irq, and a write of 1 to IRQ_STATUS bit 2 in the
+  cycle of a new alert, in each offset around it,
+* fab_rst_n alone and core_rst_n alone in traffic, with the alert set and
+  the counter counting.
+
+The regression reads IRQ_STATUS and REFRESH_ALERTS after every status beat
+and compares them with the model, with the threshold drawn near each
+codeword's corrected count (runs/regression.rst, Release 1.1: 27,095 alerts
+over 192,000 frames, no mismatch).
+
+The tests were run on the RTL of release 1.0 with the model and bench
+patches, and the refresh run failed there (``read of address 05 returned
+00000000, expected one of 00000292``). The ECO configuration's fault
+alert_ignores_restores drops the restores from the alert's condition in a
+copy, and the refresh run then fails (``read of address 16 returned
+00000000, expected one of 00000001``). With all three patches, every run
+passes on the RTL, on the synthesized netlist and on the ECO's routed
+netlist (gatesim), and coverage of the patched RTL is 100% of 566 lines and
+223 branches (``signoff run signoff/hotelier_bfd_eco.toml``, run 04).
+
+The counter's wrap needs 2^32 alerts, and the sign-off's bench may not
+force a register inside the design. A unit bench of its own
+(``eco/refresh_alert_wrap_tb.patch``, ``make eco-wrap``, also in CI) sets
+the counter of the patched register unit to FFFFFFFE by its RTL name, then
+counts three alerts and reads FFFFFFFF, 0 and 1 at REFRESH_ALERTS. It was
+seen to fail on a copy whose counter stops at its top. The rtl and equiv
+checks prove the routed netlist equal to that RTL register by register.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -481,6 +529,9 @@ following command, and accept the result only with 183 points::
 
 Not covered
 -----------
+
+The wrap of REFRESH_ALERTS is simulated on the register unit alone, from a
+forced start value, not on the top (see Refresh alert of release 1.1).
 
 The testbench does not check scan_out, which carries the chains only in
 the netlist. Counter wrap is not reached, and iteration counts above 135

@@ -2,7 +2,8 @@
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?= eco/refresh_alert_rtl.patch eco/refresh_alert_model.patch eco/refresh_alert_tb.patch
+ECO_PATCHES ?= eco/refresh_alert_rtl.patch eco/refresh_alert_model.patch eco/refresh_alert_tb.patch \
+	eco/refresh_alert_wrap_tb.patch
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv))
 
 .PHONY: eco-src
@@ -46,11 +47,18 @@ eco-signoff-run: eco-layout
 eco-own: eco-layout
 	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final $(ECO_OWN)
 	$(MAKE) ci-latency xcheck CI_RTL="$(ECO_RTL)" DESIGN_JSON=eco/design.json BENCH_BUILD=$(ECO_BUILD)/bench $(ECO_OWN)
+	$(MAKE) eco-wrap
 	$(MAKE) check-lef check-lib check-pin-map scan-capture $(ECO_OWN)
 	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(ECO_FLOW)/6_final_$(corner).log)
 
 # Function of the patched copy in continuous integration
 .PHONY: ci-eco
-ci-eco: eco-src
+ci-eco: eco-src eco-wrap
 	$(call signoff_partial,--only $(CI_FUNCTION_CHECKS),$(CI_BUILD)/eco_function)
 ci-eco: CI_SIGNOFF := signoff/hotelier_bfd_eco.toml
+
+# Wrap of the refresh alert counter
+include tools/eco_sim.mk
+.PHONY: eco-wrap
+eco-wrap: $(ECO_BUILD)/wrap/wrap.log
+	@grep '^WRAP' $<
