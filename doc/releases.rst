@@ -1,6 +1,195 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds the refresh alert to the decoder by a functional ECO on
+the routed layout of release 1.0, and closes what a reading of release 1.0
+found. It is run 04, built by ``make eco-layout`` from the RTL frozen at
+16a660c with ``eco/refresh_alert_rtl.patch`` applied to a copy, and signed
+off under ``signoff/hotelier_bfd_eco.toml``, which includes the same locked
+limits, a [frozen] table and the ECO's own targets. ``signoff run
+signoff/hotelier_bfd_eco.toml --release`` on commit 5de9752 gave SIGNOFF
+PASS with 32 checks passed and nothing open, and CI (``.ci/run`` on a clean
+clone with an empty HOME), which now also runs the ECO configuration's
+function checks on the patched copy, passed on the same commit in 15 min
+21 s. The release is tagged v1.1. ``make signoff`` on a clean clone of 99f9c5b, whose
+design, flows, patches and sign-off configurations are those of 5de9752,
+rebuilt both releases with an empty HOME in 29 minutes: SIGNOFF PASS for
+release 1.0 (31 checks) and for release 1.1 (32 checks, the record
+included), every own check passing on both layouts, and the GDS, routed
+netlist and SPEF of both releases with the sums listed in these notes.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* The refresh alert: REFRESH_THRESHOLD (0x05), IRQ_STATUS and IRQ_ENABLE
+  bit 2, and the REFRESH_ALERTS counter (0x16), so that firmware can
+  refresh a page whose read was corrected only just (interface
+  description, Register map). The RTL, model and testbench changes are the
+  patches in ``eco/``. The RTL patch counts the alert by an enable, after
+  a first version that added the alert as a carry-in missed setup by
+  362 ps (run 04).
+* The ECO (run 04) copies into the routed layout only the register cones
+  whose function changed: 68 new registers, 33 register pins and 477
+  gates. No frozen cell moved or changed size, and the pins, pin order,
+  outline and the clock tree but for its new sinks and six new leaf buffers
+  are those of release 1.0.
+* The hand-off constraints of both releases are plain SDC that read no
+  other file, with each port delay against a literal reference pin. The
+  timing-model check reads them alone and fails on one that names a file
+  outside ``views/`` (the [[fault]] view_sdc_sources_helper).
+* The timing models' reg_req hold error is fixed. Its cause was the
+  timer's default of timing the inputs of a gate that carry one signal as
+  switching together. With that off, every figure of the models agrees
+  with the block within 1 ps at each corner, and the allowance for reg_req
+  is gone. The views of release 1.0 were written again this way, with its
+  layout, netlist and parasitics unchanged.
+* Power was measured also on a workload in which every codeword is
+  corrected only after restores: 83.0 mW against 83.7 mW on the workload
+  test (runs/power_workloads.rst). The level above budgets the higher.
+* The rtl check left 279 points undecided on a slower machine and 183
+  here, because its long proof pass stops after a fixed time. patience = 4
+  gives that pass four times the time, and 183 was reached on a quarter of
+  a core (verification notes, Proof gaps of the rtl check).
+* Of the two sequencer mutants that survive the sign-off's draw,
+  sched_sample_drain is now proved equal at its unit's ports (``make
+  mutant-proofs``). sched_kill_stop only lets two columns write their flips
+  to memory after a stop, which the next load overwrites and no port shows.
+  It stays a listed weakness, since a proof needs the whole top with the
+  memories as logic, and that proof was undecided after 1,106 s.
+
+Release 1.0 still rebuilds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of release 1.0 is unchanged. ``make final views signoff-files``
+from an empty build folder on this machine (commit ede2bc9, in 4.5 minutes
+at 4 threads) gave the GDS, routed netlist and SPEF of release 1.0 with the
+sums listed under Release 1.0, byte for byte, and ``signoff run
+signoff/hotelier_bfd.toml`` on it gave SIGNOFF PASS with 31 checks,
+including the record of run 03.
+
+Targets
+~~~~~~~
+
+Each figure names the run or command that gave it. Figures that rest on
+the SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification or ECO target
+     - Measured
+     - Source
+   * - Core clock at SS, 0.63 V, 100 C
+     - 941 ps
+     - setup slack +6.7 ps (estimate)
+     - run 04 sign-off
+   * - Hold at FF
+     - uncertainty 8 ps
+     - +9.4 ps
+     - run 04 sign-off
+   * - Scan shift
+     - 100 MHz
+     - setup +3.60 ns, hold +9.4 ps, 16 chains shift (longest 467),
+       capture test passes on 6,340 flops
+     - run 04 sign-off, ``make ci-scan``, ``make scan-capture``
+   * - Outline, pins, pin order, placement, clock tree
+     - frozen
+     - unchanged but for the listed exceptions
+     - run 04 sign-off, frozen
+   * - Cells added
+     - at most 716
+     - 687
+     - run 04 sign-off, frozen
+   * - Cells removed
+     - at most 551
+     - 175
+     - run 04 sign-off, frozen
+   * - Cells moved, cells resized
+     - 0
+     - 0, 0
+     - run 04 sign-off, frozen
+   * - Nets rerouted
+     - at most 1,653
+     - 1,334
+     - run 04 sign-off, frozen
+   * - SLVT share
+     - at most 28%
+     - 8.1%
+     - ``make ci-slvt CI_STAGE=6_final`` on run 04
+   * - Static IR drop
+     - 3% per rail
+     - 1.76% (estimate)
+     - run 04 sign-off
+   * - Power at TT, workload test
+     - none given
+     - 83.8 mW (estimate)
+     - run 04 sign-off
+   * - Issue to syndrome update
+     - at most 7 cycles
+     - 6 cycles
+     - ``make ci-latency`` on the patched RTL
+   * - Iteration at 128 lanes
+     - at most 79 cycles
+     - 79 cycles
+     - run 04 sign-off, workload run
+   * - Testbench
+     - coverage 90%, mutants 26 of 30 and 14 of 20
+     - 100% of 566 lines and 223 branches, mutants 29 of 30 and 18 of 20
+     - run 04 sign-off
+   * - Regression
+     - none given
+     - 192,000 frames on 96 seeds of the patched design, 27,095 refresh alerts, no mismatch with the model
+     - ``make regress`` on the patched design
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The views of release 1.1 are committed in ``views/1.1/``, each held by a
+[[rebuilt]] entry of the ECO configuration to the one that ``make
+eco-layout`` builds in ``build/eco/flow/views``. The abstract is that of
+release 1.0. The layout, the routed netlist and the parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``hotelier_bfd.gds``
+     - 83703460
+     - ``26a63c27bcf5412ca017c08e78a83edb49568540c327cfc8163b207dae64cb13``
+   * - ``hotelier_bfd.v``
+     - 13663080
+     - ``e6f59b3c52a487c92352c57707d6303426a56c4b81169d4f18770a66a332b8ab``
+   * - ``hotelier_bfd_slow.spef``
+     - 80222165
+     - ``9172e401950ee30109de8bc7da9223d9b18b73301cebd75cff8b440f4623474d``
+   * - ``hotelier_bfd_typical.spef``
+     - 80222166
+     - ``b6c21d699e5603c94a1ac45c66399468da80d95a3aec6dd4e99eea39b0ef295a``
+   * - ``hotelier_bfd_fast.spef``
+     - 80222176
+     - ``0450bdbee48706eff1449d147c06f9107d609a488093a67084ef8e7a1103ead5``
+
+Open and estimated
+~~~~~~~~~~~~~~~~~~
+
+* Global routing of run 03 ends with 60 tracks over the reserve at the
+  west end of the bands. The ECO's incremental route of its own nets left
+  1 track over the reserve, so the ECO does not add to it. Detailed routing
+  is clean in both runs.
+* The SRAM macros have typical views only, so their paths, the power and
+  the IR drop are estimates.
+* No ATPG tool is installed, so no fault coverage is given.
+* The new registers went into the nearest chains, which makes chain 14 the
+  longest at 467 flops, against 415 before: a shift takes 13% longer.
+* The sequencer mutant sched_kill_stop is neither killed by a test nor
+  proved unobservable (verification notes, Surviving mutants).
+
 Release 1.0
 -----------
 
