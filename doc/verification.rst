@@ -90,6 +90,19 @@ checks, against the model:
 * fab_rst_n alone and core_rst_n alone in traffic, with the alert set and
   the counter counting.
 
+In the refresh run, a codeword with 10 corrected bits is sent with
+thresholds of 0, 1, 9, 10, 11 and 16,383, and only 1, 9 and 10 raise the
+alert. Of 16 threshold writes at varying delays, 11 met a first beat, and 8
+of those applied to that codeword and 3 to the next. The same-cycle case
+is found from the ports alone, with core_clk slowed 32 times, by sweeping a
+status beat across a write of 1 to bit 2. Five faults planted by hand in a
+scratch copy of the register unit were each caught by the run: a clear
+that wins over a new alert (by the same-cycle sweep), the live threshold
+in place of its working copy (by the write during a decode), ``>`` in
+place of ``>=`` (by the equal threshold), an alert for results 1 and 2, and
+a count of only those alerts that find bit 2 at 0. These copies are not
+kept, and were run once.
+
 The regression reads IRQ_STATUS and REFRESH_ALERTS after every status beat
 and compares them with the model, with the threshold drawn near each
 codeword's corrected count (runs/regression.rst, Release 1.1: 27,095 alerts
