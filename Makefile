@@ -10,13 +10,19 @@ FLOW_BUILD ?= build/flow
 # A build of the release 1.1 change sets FLOW_KIND=eco, which reads the patched design and takes the
 # frozen layout through the ECO stages in place of the layout flow.
 FLOW_KIND ?= layout
-FLOW_DESIGN := $(if $(filter eco,$(FLOW_KIND)),eco/design.json,design.json)
+FLOW_DESIGN ?= $(if $(filter eco,$(FLOW_KIND)),eco/design.json,design.json)
 RTL_FILES ?= $(if $(wildcard $(FLOW_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))'))
 B := $(FLOW_BUILD)
 export FLOW_BUILD
 export FLOW_NETLIST := $(B)/1_synth.v
 
-COMMON := flow/settings.tcl flow/common.tcl
+# A speed grade other than the first sets FLOW_GRADE to its settings file, which names its
+# functional constraints.
+FLOW_GRADE ?=
+export FLOW_GRADE
+COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE)
+FUNC_SDC := $(shell echo 'source flow/settings.tcl; puts $$func_sdc' | tclsh)
+FUNC_SDCS := $(sort constraints/func.sdc $(FUNC_SDC))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 CORNERS := slow typical fast
 V := $(B)/views
@@ -45,9 +51,10 @@ define inputs_hash
 endef
 
 include eco/eco.mk
+include grade_1125mhz/grade.mk
 
 # Synthesis
-$(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) constraints/func.sdc FORCE
+$(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) $(FUNC_SDCS) FORCE
 	$(inputs_hash)
 
 $(B)/1_synth.v: $(B)/1_synth.inputs
@@ -62,7 +69,7 @@ $(B)/1_synth.v: $(B)/1_synth.inputs
 
 # Layout stages by name, script, previous stage or netlist, and other inputs
 define stage
-$(B)/$(1).inputs: $(3) flow/$(2).tcl $(COMMON) constraints/func.sdc $(4) FORCE
+$(B)/$(1).inputs: $(3) flow/$(2).tcl $(COMMON) $(FUNC_SDCS) $(4) FORCE
 	$$(inputs_hash)
 
 $(B)/$(1).odb: $(B)/$(1).inputs
@@ -123,7 +130,7 @@ $(B)/%.gds: $(B)/%.def $(B)/gds/asap7.lyt flow/merge_gds.py
 	@tail -1 $(B)/$*.gds.log
 
 # Timing, parasitics and clock trees of the final layout, one corner a run
-$(B)/6_final.%.spef: $(B)/6_final.odb flow/final_report.tcl flow/clock_report.tcl $(COMMON) constraints/func.sdc
+$(B)/6_final.%.spef: $(B)/6_final.odb flow/final_report.tcl flow/clock_report.tcl $(COMMON) $(FUNC_SDCS)
 	REPORT_STAGE=6_final REPORT_CORNER=$* $(call PNR_RUN,flow/final_report.tcl) > $(B)/6_final_$*.log 2>&1 \
 	    || (tail -20 $(B)/6_final_$*.log; false)
 	@grep -A4 -E '^(Setup|Hold|Clock)' $(B)/6_final_$*.log | grep -v '^--' || true
@@ -142,7 +149,7 @@ $(V)/$(TOP).lef $(V)/$(TOP).v &: $(B)/6_final.odb flow/views.tcl $(COMMON)
 	VIEWS=$(V) $(call PNR_RUN,flow/views.tcl) > $(B)/views.log 2>&1 || (tail -20 $(B)/views.log; false)
 
 # Constraints of each mode as plain SDC, with the mean clock arrival resolved on the final layout
-$(V)/$(TOP)_%.sdc: constraints/%.sdc flow/view_constraints.tcl $(B)/6_final.odb \
+$(V)/$(TOP)_%.sdc: constraints/%.sdc $(FUNC_SDCS) flow/view_constraints.tcl $(B)/6_final.odb \
 		$(foreach corner,$(CORNERS),$(B)/6_final.$(corner).spef) $(COMMON)
 	@mkdir -p $(@D)
 	VIEW_MODE=$* VIEW_SDC=$@ $(call PNR_RUN,flow/view_constraints.tcl) > $(B)/view_$*_sdc.log 2>&1 \
@@ -170,7 +177,7 @@ $(B)/final.png: $(B)/6_final.def flow/picture.tcl
 	$(call VIEWER_RUN,flow/picture.tcl) > $(B)/final_picture.log 2>&1
 
 # Checks on the placed and stitched design
-$(B)/ci_checks_%.log: $(B)/3_2_scan_stitch.odb flow/ci_checks.tcl $(COMMON) constraints/%.sdc
+$(B)/ci_checks_%.log: $(B)/3_2_scan_stitch.odb flow/ci_checks.tcl $(COMMON) constraints/%.sdc $(FUNC_SDCS)
 	CHECK_MODE=$* $(call PNR_RUN,flow/ci_checks.tcl) > $@.new 2>&1 || (grep -E '^(FAIL|CI)' $@.new; false)
 	@mv $@.new $@
 	@grep -E '^(FAIL|CI)' $@

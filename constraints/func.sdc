@@ -2,7 +2,11 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# A speed grade's own constraints set core_period in ps and then read this file.
+if {![info exists core_period]} {
+    set core_period 941
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -59,7 +63,7 @@ set_output_delay {*}$fab_outside -min 0 $register_out
 # clock. It clears the two-flop synchronizer and gates the handshake outputs whenever it falls,
 # so no hold check applies.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports fab_rst_n]
@@ -68,9 +72,9 @@ set_false_path -hold -from [get_ports fab_rst_n]
 # Clock crossings
 # Bound register port transfers between the asynchronous clocks to one core period. Request and
 # acknowledge pass two-flop synchronizers, and address, data and read data are held by the handshake.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Scan ports
@@ -88,7 +92,7 @@ set_input_delay {*}$fab_outside 0 [get_ports scan_in[15]]
 set_output_delay {*}$fab_outside 0 [get_ports scan_out[15]]
 # Bound scan_in to one core period like an asynchronous input. It reaches only scan data
 # pins, which scan_en keeps deselected in functional mode, so no hold check applies.
-set_max_delay -ignore_clock_latency 941 -from [get_ports scan_in[*]]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 # scan_out carries the last flop of each chain, which nothing reads in functional mode.
 set_false_path -to [get_ports scan_out[*]]

@@ -39,6 +39,11 @@ set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+
+# Keep the outline of an earlier release where the settings give its core size
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+}
 puts [format "Cells %.1f um2, %d flops to swap, %.1f um2 with scan; macros %.1f um2" \
           $cell_area $plain_flops $scan_area $macro_area]
 puts [format "Core %.3f x %.3f um at %.1f%% utilization" $core_width $core_height \

@@ -6,19 +6,30 @@ set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
 set out $::env(PATHS_OUT)
 file mkdir $out
+# A placed stage is timed with estimated wires and ideal clocks.
+set stage 6_final
+if {[info exists ::env(PATHS_STAGE)]} {
+    set stage $::env(PATHS_STAGE)
+}
+set placed [expr {$stage ne "6_final"}]
 
 # Read the corner's libraries, the layout and its parasitics
 define_corners $corner
 foreach lib [corner_libs [dict get $corner_names $corner]] {
     read_liberty -corner $corner $lib
 }
-read_db $build/6_final.odb
-read_spef -corner $corner $build/6_final.$corner.spef
+read_db $build/$stage.odb
+if {!$placed} {
+    read_spef -corner $corner $build/6_final.$corner.spef
+}
 
 # Check that every driven net has parasitics
 # A net that the file lacks would be timed without wires. Only outputs left unconnected
 # (the unused carry of some full adders) may go without.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation ""
+if {!$placed} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+}
 set unannotated 0
 foreach line [split $annotation \n] {
     if {[regexp {^\s+(\S+)$} $line -> name] && [get_property [get_pins $name] net] ne "NULL"} {
@@ -31,16 +42,25 @@ if {$unannotated} {
     puts "FAIL: $unannotated driven nets without parasitics"
     exit 1
 }
-puts "Parasitics of $build/6_final.$corner.spef cover every driven net"
+if {!$placed} {
+    puts "Parasitics of $build/6_final.$corner.spef cover every driven net"
+}
 
 # Read the mode's constraints
 # The parasitics are read first, so that at_mean_arrival picks the port budgets' reference
 # register on the extracted clock tree, as sign-off does. Read before the parasitics, the SDC
 # takes a register picked on a tree without wires, which arrives 6.5 ps later at SS.
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 source $platform_dir/setRC.tcl
-set reference [get_full_name [lindex [at_mean_arrival core_clk] end]]
+if {$placed} {
+    estimate_parasitics -placement
+}
+if {$placed} {
+    set reference "the ideal clock edge"
+} else {
+    set reference [get_full_name [lindex [at_mean_arrival core_clk] end]]
+}
 puts "core_clk port budgets count from $reference"
 
 # Name the flops and the SRAMs
@@ -144,7 +164,7 @@ proc write_group_slacks {file title min_max corner} {
 # Hold in the mode at the fast corner
 if {$corner eq "fast"} {
     set file [open $out/hold_${corner}_$mode.rpt w]
-    puts $file "Hold of 6_final at the $corner corner, $mode constraints"
+    puts $file "Hold of $stage at the $corner corner, $mode constraints"
     puts $file "core_clk port budgets count from $reference\n"
     write_group_slacks $file "Hold at the $corner corner, $mode mode" min $corner
     set data_pins [lmap pin [all_registers -data_pins] {
@@ -175,7 +195,7 @@ set groups [list \
     "max delay from scan_in" [list -from [get_ports scan_in*]]]
 
 set file [open $out/setup_$corner.rpt w]
-puts $file "Setup of 6_final at the $corner corner, $mode constraints"
+puts $file "Setup of $stage at the $corner corner, $mode constraints"
 puts $file "core_clk port budgets count from $reference\n"
 write_group_slacks $file "Setup at the $corner corner, $mode mode" max $corner
 write_groups $file max $groups
@@ -356,7 +376,7 @@ proc path_makeup {path} {
 
 # Write the near-critical endpoints
 set file [open $out/near_critical.txt w]
-puts $file "Near-critical core_clk endpoints of 6_final at the $corner corner, $mode constraints"
+puts $file "Near-critical core_clk endpoints of $stage at the $corner corner, $mode constraints"
 puts $file [format "Period %.1f ps, window %.1f ps (5%%), %d endpoints timed on core_clk" $period $window [llength $ends]]
 puts $file "Endpoints with less slack than 5%, 10% and 15% of the period, by stage"
 puts $file "A wire's delay is that of the interconnect, and its load counts in the delay of its driver.\n"

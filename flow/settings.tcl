@@ -50,6 +50,8 @@ set aspect_ratio 1.4
 set utilization 0.56
 set utilization_tolerance 0.01
 set core_margin 2.16
+# Core width and height in um, empty where the starting utilization sizes the core
+set core_size {}
 set plain_flop {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
 set scan_flop {SDFHx\1_ASAP7_75t_\2}
 set scan_flop_area_gain [expr {0.3645 - 0.2916}]
@@ -180,6 +182,12 @@ set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # The fake SRAMs have no layout in the kit and stay empty cells.
 set cell_gds [lmap vt {R L SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set gds_allow_empty {^fake}
+
+# Speed grade
+# A grade other than the first names a file of its own settings, which are read after these.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}
 
 # Trial settings
 # A trial build names a file of its own settings, which are read last.

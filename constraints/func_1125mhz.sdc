@@ -1,0 +1,3 @@
+# Functional mode, 1.125 GHz grade
+set core_period 889
+source constraints/func.sdc

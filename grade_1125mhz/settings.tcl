@@ -1,0 +1,8 @@
+# Settings of the 1.125 GHz grade
+
+# Constraints
+set func_sdc constraints/func_1125mhz.sdc
+
+# Floorplan
+# The outline of release 1.1, so that either grade fits the same place
+set core_size {145.260 103.950}
