@@ -96,6 +96,26 @@ the SRAM macros' typical-only views are estimates.
      - setup +3.60 ns, hold +9.4 ps, 16 chains shift (longest 467),
        capture test passes on 6,340 flops
      - run 04 sign-off, ``make ci-scan``, ``make scan-capture``
+   * - Fabric clock
+     - 4.0 ns, setup uncertainty 120 ps
+     - setup +1,362.6 ps, hold +15.2 ps
+     - ``make paths`` on run 04
+   * - Codeword stream
+     - 380 ps in and out
+     - inputs +5.7 ps (cw_valid to the working threshold), outputs +175.4 ps
+     - ``make paths`` on run 04
+   * - Decoded stream
+     - 420 ps in and out
+     - dec_ready +5.5 ps (to a status counter), outputs +157.6 ps
+     - ``make paths`` on run 04
+   * - Register port
+     - 2.0 ns in and out
+     - inputs +1,362.6 ps, outputs +1,672.1 ps
+     - ``make paths`` on run 04
+   * - Clock crossings
+     - one core_clk period
+     - core to fabric +716.8 ps, fabric to core +146.8 ps
+     - ``make paths`` on run 04
    * - Outline, pins, pin order, placement, clock tree
      - frozen
      - unchanged but for the listed exceptions

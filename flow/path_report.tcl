@@ -7,18 +7,18 @@ set mode $::env(PATHS_MODE)
 set out $::env(PATHS_OUT)
 file mkdir $out
 # A placed stage is timed with estimated wires and ideal clocks.
-set stage 6_final
+set layout_stage 6_final
 if {[info exists ::env(PATHS_STAGE)]} {
-    set stage $::env(PATHS_STAGE)
+    set layout_stage $::env(PATHS_STAGE)
 }
-set placed [expr {$stage ne "6_final"}]
+set placed [expr {$layout_stage ne "6_final"}]
 
 # Read the corner's libraries, the layout and its parasitics
 define_corners $corner
 foreach lib [corner_libs [dict get $corner_names $corner]] {
     read_liberty -corner $corner $lib
 }
-read_db $build/$stage.odb
+read_db $build/$layout_stage.odb
 if {!$placed} {
     read_spef -corner $corner $build/6_final.$corner.spef
 }
@@ -164,7 +164,7 @@ proc write_group_slacks {file title min_max corner} {
 # Hold in the mode at the fast corner
 if {$corner eq "fast"} {
     set file [open $out/hold_${corner}_$mode.rpt w]
-    puts $file "Hold of $stage at the $corner corner, $mode constraints"
+    puts $file "Hold of $layout_stage at the $corner corner, $mode constraints"
     puts $file "core_clk port budgets count from $reference\n"
     write_group_slacks $file "Hold at the $corner corner, $mode mode" min $corner
     set data_pins [lmap pin [all_registers -data_pins] {
@@ -195,7 +195,7 @@ set groups [list \
     "max delay from scan_in" [list -from [get_ports scan_in*]]]
 
 set file [open $out/setup_$corner.rpt w]
-puts $file "Setup of $stage at the $corner corner, $mode constraints"
+puts $file "Setup of $layout_stage at the $corner corner, $mode constraints"
 puts $file "core_clk port budgets count from $reference\n"
 write_group_slacks $file "Setup at the $corner corner, $mode mode" max $corner
 write_groups $file max $groups
@@ -376,7 +376,7 @@ proc path_makeup {path} {
 
 # Write the near-critical endpoints
 set file [open $out/near_critical.txt w]
-puts $file "Near-critical core_clk endpoints of $stage at the $corner corner, $mode constraints"
+puts $file "Near-critical core_clk endpoints of $layout_stage at the $corner corner, $mode constraints"
 puts $file [format "Period %.1f ps, window %.1f ps (5%%), %d endpoints timed on core_clk" $period $window [llength $ends]]
 puts $file "Endpoints with less slack than 5%, 10% and 15% of the period, by stage"
 puts $file "A wire's delay is that of the interconnect, and its load counts in the delay of its driver.\n"

@@ -172,6 +172,67 @@ Next come ``u_load.refresh_threshold`` from cw_valid at +13.7 ps. The worst
 hold path at FF is a frozen one inside the syndrome register file
 (``shadow`` to ``rows``), at +9.4 ps.
 
+Port and crossing paths
+-----------------------
+
+``make paths FLOW_BUILD=build/eco/flow FLOW_KIND=eco`` timed the final
+layout of run 04 in 12 s, as it timed run 03, with the parasitics that the
+final stage extracted at each corner. Its reports are in ``04_paths/``.
+The ECO added paths from cw_valid to the working threshold, from
+reg_wdata[13:8] to the new registers, and from the fabric clock's held
+write data into the core clock's new registers, and it loaded dec_ready's
+path to the status counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 03
+     - Run 04
+     - Worst path of run 04
+   * - core_clk register to register
+     - +35.8 ps
+     - +30.5 ps
+     - ``u_unload.dec_data[69]`` to ``u_regs.corrected_bits[31]``
+   * - cw_* inputs, outputs
+     - +84.5 ps, +167.2 ps
+     - +5.7 ps, +175.4 ps
+     - ``cw_valid`` to ``u_load.refresh_threshold[7]``
+   * - dec_* inputs, outputs
+     - +59.9 ps, +164.7 ps
+     - +5.5 ps, +157.6 ps
+     - ``dec_ready`` to ``u_regs.framing_errors[19]``
+   * - reg_* inputs, outputs
+     - +1,480.8 ps, +1,676.4 ps
+     - +1,362.6 ps, +1,672.1 ps
+     - ``reg_req`` to ``u_reg_port.hold_addr[5]``
+   * - max delay core_clk to fab_clk
+     - +729.1 ps
+     - +716.8 ps
+     - ``u_reg_port.hold_rdata[29]`` to ``u_reg_port.reg_rdata[29]``
+   * - max delay fab_clk to core_clk
+     - +237.9 ps
+     - +146.8 ps
+     - ``u_reg_port.hold_addr[2]`` to ``u_reg_port.hold_rdata[22]``
+   * - hold at FF, func and shift
+     - +12.0 ps
+     - +10.0 ps
+     - ``u_synd_rf.shadow[70]`` to the SI pin of ``u_synd_rf.rows[70]``
+   * - hold at FF without SI pins
+     - +15.6 ps
+     - +15.2 ps
+     - ``reg_addr[3]`` to ``u_reg_port.hold_addr[3]``
+
+These slacks read 1 to 8 ps below the sign-off's (dec_ready +6.7 ps,
+cw_valid +13.7 ps, hold +9.4 ps there), because the sign-off extracts the
+layout afresh and this report reads the flow's own extraction. Of the
+core_clk endpoints, 47 port paths lie within 5% of the period (47.1 ps):
+22 from dec_ready into the counters FAILURES, FRAMING_ERRORS and
+REFRESH_ALERTS, and 25 from cw_valid, 16 of them into the working
+thresholds and the others into the load's done flag, the restart
+controller's stall flag and the scheduler's shift register. Each stands in the README and the release notes
+from this run.
+
 Sign-off
 --------
 

@@ -26,20 +26,21 @@ Targets
 -------
 
 Sign-off figures are from the sign-off of run 04 with the ECO
-configuration. Port and crossing slacks are from `make paths` on run 03
-([runs/03_critical_paths.rst](runs/03_critical_paths.rst)), whose port paths
-the ECO leaves alone but for dec_ready, which the sign-off of run 04 gives.
+configuration. Port and crossing slacks are from `make paths` on run 04
+([runs/04_refresh_alert_eco.rst](runs/04_refresh_alert_eco.rst), Port and
+crossing paths), which reads the flow's own extraction and gives 1 to 8 ps
+less than the sign-off on the paths that both report.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured (run 04) | Source |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 28 ps, 5% OCV | setup slack +6.7 ps (estimate), dec_ready to a status counter | sign-off slack |
 | Hold at FF | uncertainty 8 ps | hold slack +9.4 ps | sign-off slack |
-| Fabric clock | 4.0 ns, setup uncertainty 120 ps | setup slack +1,480.8 ps, hold +15.6 ps (run 03) | `make paths` |
-| Codeword stream | 380 ps in and out | inputs +84.5 ps, outputs +167.2 ps (run 03); cw_valid to the new working threshold +13.7 ps (run 04) | `make paths`, sign-off slack |
-| Decoded stream | 420 ps in and out | dec_ready +6.7 ps (run 04); outputs +164.7 ps (run 03) | sign-off slack, `make paths` |
-| Register port | 2.0 ns in and out | inputs +1,480.8 ps, outputs +1,676.4 ps (run 03) | `make paths` |
-| Clock crossings | one core_clk period | core to fabric +729.1 ps, fabric to core +237.9 ps (run 03) | `make paths` |
+| Fabric clock | 4.0 ns, setup uncertainty 120 ps | setup slack +1,362.6 ps, hold +15.2 ps | `make paths` |
+| Codeword stream | 380 ps in and out | inputs +5.7 ps (cw_valid to the new working threshold; +13.7 ps in the sign-off), outputs +175.4 ps | `make paths`, sign-off slack |
+| Decoded stream | 420 ps in and out | dec_ready +5.5 ps (+6.7 ps in the sign-off), outputs +157.6 ps | `make paths`, sign-off slack |
+| Register port | 2.0 ns in and out | inputs +1,362.6 ps, outputs +1,672.1 ps | `make paths` |
+| Clock crossings | one core_clk period | core to fabric +716.8 ps, fabric to core +146.8 ps | `make paths` |
 | Scan shift | 100 MHz, 3.0 ns port budgets | setup slack +3.60 ns, hold +9.4 ps, 16 chains shift (longest 467 flops) | sign-off slack, `make ci-scan` |
 | Scan capture | every flop captures its next state | 4 patterns, 6,340 flops and 181 outputs compared, no mismatch | `make scan-capture` |
 | Starting utilization | 56% | 56.0% (run 03's floorplan, which the ECO keeps), 60.7% after the ECO | floorplan check, sign-off placement |
