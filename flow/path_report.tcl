@@ -324,6 +324,10 @@ proc path_makeup {path} {
                 set begin [get_property $pin arrival_max_rise]
             }
         }
+        # An ideal clock reaches the register at the edge itself.
+        if {$::placed} {
+            set begin 0.0
+        }
         set cell_delay [expr {[get_property [lindex $points 0] arrival] - $begin}]
         lappend cells [list [get_full_name $register] [get_property $register ref_name]]
     }
