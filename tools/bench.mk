@@ -8,6 +8,8 @@ START ?= x
 
 DESIGN_JSON ?= design.json
 DESIGN_KEY = python3 -c 'import functools, json, sys; print("\n".join(functools.reduce(lambda v, k: v[k], sys.argv[1].split("."), json.load(open("$(DESIGN_JSON)")))))'
+# Period of the first clock, which the sign-off also gives every run
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 SIM_RTL ?= $(shell $(DESIGN_KEY) files)
 SIM_BENCH ?= $(shell $(DESIGN_KEY) bench.files)
 SIM_MODELS ?= models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
@@ -44,6 +46,6 @@ bench-build:
 bench: bench-build
 	@$(DESIGN_KEY) bench.plusargs | while read -r arguments; do \
 	  name=$$(echo $$arguments | tr -d + | tr ' ' ','); \
-	  $(BENCH_BUILD)/verilator/bfd_tb $$arguments +period_ns=0.941 > $(BENCH_BUILD)/$$name.log 2>&1; \
+	  $(BENCH_BUILD)/verilator/bfd_tb $$arguments +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$name.log 2>&1; \
 	  echo "$$name: $$(grep -v '^- ' $(BENCH_BUILD)/$$name.log | tail -1) $$(grep '^FIGURE' $(BENCH_BUILD)/$$name.log | tr '\n' ' ')"; \
 	done

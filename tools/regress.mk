@@ -21,7 +21,7 @@ regress: $(REGRESS_BINARY)
 	@start=$$(date +%s); \
 	printf '%s\n' $(REGRESS_SEEDS) | xargs -P $(REGRESS_JOBS) -I SEED sh -c ' \
 	  log=$(REGRESS_BUILD)/logs/seed_SEED.log; begin=$$(date +%s); \
-	  $(REGRESS_BINARY) +test=regress +seed=SEED +codewords=$(REGRESS_CODEWORDS) +period_ns=0.941 > $$log 2>&1; \
+	  $(REGRESS_BINARY) +test=regress +seed=SEED +codewords=$(REGRESS_CODEWORDS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; echo "REGRESS EXIT $$status after $$(( $$(date +%s) - begin )) s" >> $$log; \
 	  summary=$$(grep -h "^REGRESS SUMMARY" $$log); echo "seed SEED: exit $$status,$${summary#*:}"'; \
 	python3 scripts/regress_summary.py --seconds $$(( $$(date +%s) - start )) --out $(REGRESS_BUILD)/summary.rst \
