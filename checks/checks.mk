@@ -26,7 +26,7 @@ include tools/sim.mk
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
 .PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff
 
-ci: ci-code-table ci-function ci-eco ci-flow ci-equiv ci-early ci-own-checks ci-handoff
+ci: ci-code-table ci-function ci-eco ci-grade ci-flow ci-equiv ci-early ci-own-checks ci-handoff
 	@echo "ci: all checks passed"
 
 # Code table

@@ -45,3 +45,31 @@ grade-groute: grade-src
 
 grade-layout: grade-src
 	$(MAKE) final views signoff-files $(GRADE_LAYOUT)
+
+# Sign-off of release 2.0 and the project's own checks on its layout
+GRADE_OWN := $(GRADE_LAYOUT) CI_BUILD=$(GRADE_BUILD)/ci CAPTURE_BUILD=$(GRADE_BUILD)/capture
+.PHONY: grade-signoff grade-signoff-run grade-own check-lef-outline
+
+grade-signoff: grade-signoff-run grade-own
+
+grade-signoff-run: grade-layout
+	signoff run signoff/hotelier_bfd_1125mhz.toml --out build/signoff/hotelier_bfd_1125mhz
+
+grade-own: grade-layout
+	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final $(GRADE_OWN)
+	$(MAKE) ci-utilization $(GRADE_OWN)
+	$(MAKE) ci-latency xcheck CI_RTL="$(GRADE_RTL)" DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_BUILD)/bench $(GRADE_OWN)
+	$(MAKE) check-lef check-lib check-pin-map scan-capture $(GRADE_OWN)
+	$(MAKE) check-lef-outline $(GRADE_OWN)
+	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(GRADE_FLOW)/6_final_$(corner).log)
+
+# Pins and outline of the grade's abstract against the final layout of release 1.1
+check-lef-outline: $(V)/$(TOP).lef $(ECO_FLOW)/6_final.def checks/lef_check.py
+	python3 checks/lef_check.py $(V)/$(TOP).lef $(ECO_FLOW)/6_final.def --layers $(LEF_LAYERS) \
+	    --tolerance $(LEF_TOLERANCE) --clearance $(LEF_CLEARANCE)
+
+# Function of the grade's copy in continuous integration
+.PHONY: ci-grade
+ci-grade: grade-src
+	$(call signoff_partial,--only $(CI_FUNCTION_CHECKS),$(CI_BUILD)/grade_function)
+ci-grade: CI_SIGNOFF := signoff/hotelier_bfd_1125mhz.toml
