@@ -24,7 +24,7 @@ SIM_START_x =
 sim:
 	@mkdir -p $(BENCH_BUILD)/sim
 	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_START_$(START)) --top bfd_tb \
-	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) +test=$(TEST) +seed=$(SEED) > $(BENCH_BUILD)/sim/$(TEST)_$(SEED).log 2>&1; \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/$(TEST)_$(SEED).log 2>&1; \
 	  status=$$?; tail -3 $(BENCH_BUILD)/sim/$(TEST)_$(SEED).log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_BUILD)/sim/$(TEST)_$(SEED).log | grep -qx 'BENCH PASS'
 
@@ -49,3 +49,4 @@ bench: bench-build
 	  $(BENCH_BUILD)/verilator/bfd_tb $$arguments +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$name.log 2>&1; \
 	  echo "$$name: $$(grep -v '^- ' $(BENCH_BUILD)/$$name.log | tail -1) $$(grep '^FIGURE' $(BENCH_BUILD)/$$name.log | tr '\n' ' ')"; \
 	done
+
