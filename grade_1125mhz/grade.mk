@@ -70,6 +70,21 @@ check-lef-outline: $(V)/$(TOP).lef $(ECO_FLOW)/6_final.def checks/lef_check.py
 
 # Function of the grade's copy in continuous integration
 .PHONY: ci-grade
-ci-grade: grade-src
+ci-grade: grade-src grade-order-miss
 	$(call signoff_partial,--only $(CI_FUNCTION_CHECKS),$(CI_BUILD)/grade_function)
 ci-grade: CI_SIGNOFF := signoff/hotelier_bfd_1125mhz.toml
+
+# The registers test ahead of the refresh test, a listed miss of the grade
+# The locked refresh test counts REFRESH_ALERTS from 0 without a reading at its start, and at
+# 889 ps the registers test before it raises 3 alerts with seed 7. The target passes while the
+# run fails exactly as listed, so that a change of the miss shows. It was seen to fail at 941 ps
+# (GRADE_DESIGN=eco/design.json), where the run passes, and with another count in
+# GRADE_ORDER_MISS, each with "FAIL: the run registers,refresh with seed 7 no longer fails as listed".
+GRADE_ORDER_MISS := REFRESH_ALERTS is 3, 0 alerts were raised
+.PHONY: grade-order-miss
+grade-order-miss: grade-src
+	-$(MAKE) sim DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_BUILD)/order TEST=registers,refresh SEED=7
+	@grep -q 'BENCH FAIL' $(GRADE_BUILD)/order/sim/registers,refresh_7.log \
+	    && grep -q '$(GRADE_ORDER_MISS)' $(GRADE_BUILD)/order/sim/registers,refresh_7.log \
+	    || { echo "FAIL: the run registers,refresh with seed 7 no longer fails as listed"; false; }
+	@echo "LISTED MISS: registers,refresh with seed 7 at 889 ps: $(GRADE_ORDER_MISS)"
