@@ -84,7 +84,7 @@ else
 $(eval $(call stage,2_1_floorplan,floorplan,$(B)/1_synth.v,flow/power_grid.tcl))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(B)/2_1_floorplan.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(B)/2_2_scan_swap.odb))
-$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(B)/3_1_global_place.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(B)/3_1_global_place.odb,flow/spare_cells.tcl))
 $(eval $(call stage,3_3_detail_place,detail_place,$(B)/3_2_scan_stitch.odb))
 $(eval $(call stage,4_1_cts,cts,$(B)/3_3_detail_place.odb))
 $(eval $(call stage,5_1_global_route,global_route,$(B)/4_1_cts.odb))

@@ -182,6 +182,9 @@ foreach chain $chains {
     incr index
 }
 
+# Add spare cells
+source flow/spare_cells.tcl
+
 # Remove tie cells that drive nothing now
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} {

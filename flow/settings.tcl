@@ -147,6 +147,28 @@ set clock_ports {core_clk fab_clk}
 # The fab_clk chain is the last one, and the shift constraints time its ports on fab_clk.
 set chain_clock_order {core_clk fab_clk}
 
+# Spare cells
+# Share of the cells at scan stitching that is added as spare cells, none unless a grade asks
+set spare_share 0
+# Kinds of one cluster, by master, count and the tie level of their inputs. Inverting gates are
+# tied high and the others low, so that every spare gate's output rests low.
+set spare_cluster {
+    nand2 {NAND2x1_ASAP7_75t_R 2 high}
+    nor2 {NOR2x1_ASAP7_75t_R 2 high}
+    inv {INVx1_ASAP7_75t_R 2 high}
+    buf {BUFx2_ASAP7_75t_R 1 low}
+    aoi22 {AOI22x1_ASAP7_75t_R 1 high}
+    oai22 {OAI22x1_ASAP7_75t_R 1 high}
+    xor2 {XOR2x1_ASAP7_75t_R 1 low}
+    dff {DFFHQNx1_ASAP7_75t_R 1 low}
+    sdff {SDFHx1_ASAP7_75t_R 1 low}
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+# Spare flops hang on this clock, so that the tree reaches them. With their clock pins tied, the
+# timer counted them as unclocked registers.
+set spare_clock core_clk
+
 # Placement
 set place_density 0.66
 # Gates that synthesis left in the SRAMs' own modules, which go beside their SRAM's pins

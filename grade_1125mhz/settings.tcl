@@ -6,3 +6,7 @@ set func_sdc constraints/func_1125mhz.sdc
 # Floorplan
 # The outline of release 1.1, so that either grade fits the same place
 set core_size {145.260 103.950}
+
+# Spare cells
+# About one cell in a hundred is a spare, for metal-only changes after release.
+set spare_share 0.01
