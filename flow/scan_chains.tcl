@@ -198,11 +198,14 @@ puts "Unscanned: [llength $unscanned] flops, [llength $memories] memories"
 
 # Read the mode values from the constraints
 # Capture keeps test_mode as in shift, so the clock gates stay open, and deselects the scan inputs.
+# A grade's constraints source the shared ones, whose values count as if written in their place.
 proc case_values {sdc} {
     set values {}
     set file [open $sdc]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]} $line -> value port]} {
+        if {[regexp {^\s*source\s+(\S+)} $line -> included] && [file pathtype $included] eq "relative"} {
+            set values [dict merge $values [case_values $included]]
+        } elseif {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]} $line -> value port]} {
             dict set values $port $value
         }
     }
