@@ -20,7 +20,7 @@ $(CAPTURE_SCAN): $(FLOW_BUILD)/6_final.odb flow/scan_chains.tcl flow/settings.tc
 	@echo "Tracing the scan chains of $<"
 	@SCAN_DB=$< SCAN_OUT=$@ $(call PNR_RUN,flow/scan_chains.tcl) > $(B)/scan_view.log 2>&1 \
 	    || (tail -20 $(B)/scan_view.log; rm -f $@; false)
-	@grep -E '^(Scan flops|Unscanned|Wrote)' $(B)/scan_view.log
+	@grep -E '^(Scan flops|Unscanned|Spare|Wrote)' $(B)/scan_view.log
 $(CAPTURE_SCAN): private THREADS := $(CAPTURE_THREADS)
 
 # One capture of each clock from a state loaded through every chain, compared flop by flop

@@ -8,7 +8,8 @@ It writes DIR/capture_chains.svh, the sizes, modes and chain tables, and DIR/cap
 the tasks that reach the flops and memories of both netlists, for tb/bfd_capture_tb.sv to
 include. The tasks name every flop of the description by its instance in the netlist, so a
 description that names an instance the netlist lacks fails to compile. The read-data output
-of each memory cell is named here, by cell.
+of each memory cell is named here, by cell. Spare flops hold no state of the design and are
+counted only.
 """
 
 import argparse
@@ -25,10 +26,11 @@ class DescriptionError(Exception):
 
 
 def read_description(path):
-    """Return the modes, chains, unscanned flops and memories of a scan description."""
+    """Return the modes, chains, unscanned flops, spare flops and memories of a scan description."""
     modes = {}
     chains = []
     unscanned = []
+    spares = []
     memories = []
     for number, line in enumerate(open(path), 1):
         fields = line.split("#", 1)[0].split()
@@ -57,6 +59,8 @@ def read_description(path):
             chain["flops"].append((name, int(load), int(unload)))
         elif record == "unscanned":
             unscanned.append(fields[1])
+        elif record == "spare":
+            spares.append(fields[1])
         elif record == "memory":
             memories.append((fields[1], fields[2]))
         else:
@@ -74,7 +78,7 @@ def read_description(path):
     for name, cell in memories:
         if cell not in READ_DATA:
             raise DescriptionError(f"memory {name} is a {cell}, whose read data this script does not know")
-    return modes, chains, unscanned, memories
+    return modes, chains, unscanned, spares, memories
 
 
 def pin(instance, name, pin_name):
@@ -161,7 +165,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
-        modes, chains, unscanned, memories = read_description(arguments.description)
+        modes, chains, unscanned, spares, memories = read_description(arguments.description)
     except (DescriptionError, ValueError) as error:
         print(f"capture_bench: FAIL: {error}")
         return 1
@@ -171,7 +175,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     count = write_tables(arguments.out, modes, chains, unscanned, memories)
     print(f"capture_bench: {len(chains)} chains, {count} flops, {len(unscanned)} unscanned flops, "
-          f"{len(memories)} memories, written to {arguments.out}")
+          f"{len(spares)} spare flops, {len(memories)} memories, written to {arguments.out}")
     return 0
 
 

@@ -172,7 +172,15 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 }
 
 # Find the state that no chain holds
+# A spare flop is named spare_ and drives nothing. It holds no state of the design and lies on no
+# chain, scan flop or not.
+proc is_spare {inst} {
+    set net [output_net $inst]
+    expr {[[$inst getMaster] isSequential] && [string match spare_* [$inst getName]] &&
+          ($net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0))}
+}
 set unscanned {}
+set spares {}
 set memories {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -185,6 +193,8 @@ foreach inst [$block getInsts] {
             }
         }
         lappend memories [list [netlist_name $inst] [$master getName] [lsort -unique $clock]]
+    } elseif {![dict exists $on_chain $name] && [is_spare $inst]} {
+        lappend spares [list [netlist_name $inst] [$master getName] {*}[clock_name [$inst findITerm CLK]]]
     } elseif {[cell_kind $inst] eq "scan_flop"} {
         if {![dict exists $on_chain $name]} {
             error "scan flop $name lies on no chain"
@@ -195,6 +205,7 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [dict size $on_chain] on $scan_chain_count chains"
 puts "Unscanned: [llength $unscanned] flops, [llength $memories] memories"
+puts "Spare flops: [llength $spares], on no chain"
 
 # Read the mode values from the constraints
 # Capture keeps test_mode as in shift, so the clock gates stay open, and deselects the scan inputs.
@@ -233,6 +244,7 @@ puts $file "#   mode NAME PORT=VALUE...  the values held on the test ports in th
 puts $file "#   chain INDEX SCAN_IN SCAN_OUT CLOCK EDGE LENGTH PARITY"
 puts $file "#   flop INDEX POSITION INSTANCE LOAD UNLOAD"
 puts $file "#   unscanned INSTANCE CELL CLOCK EDGE"
+puts $file "#   spare INSTANCE CELL CLOCK EDGE"
 puts $file "#   memory INSTANCE CELL CLOCK..."
 puts $file "# A chain's flops follow its chain record. Position 0 is the flop whose SI is driven from"
 puts $file "# SCAN_IN, and LENGTH shift edges place the first bit shifted in at position LENGTH-1. A"
@@ -241,7 +253,8 @@ puts $file "# complement. LOAD is 1 where the state is the complement of the bit
 puts $file "# UNLOAD is 1 where SCAN_OUT shows the complement of the state, and PARITY is 1 where a"
 puts $file "# bit leaves SCAN_OUT inverted. The reset synchronizers are unscanned: hold their reset"
 puts $file "# ports high through shift and capture, so that they hold 1. The memories are not scanned"
-puts $file "# either, and their read data at capture comes from the last read during shift."
+puts $file "# either, and their read data at capture comes from the last read during shift. Spare"
+puts $file "# flops drive nothing, have every input but the clock tied, and lie on no chain."
 puts $file "design $top"
 foreach {mode values} [list shift $shift capture $capture functional $functional] {
     puts $file "mode $mode [join [lmap {port value} $values { string cat $port = $value }]]"
@@ -260,6 +273,9 @@ foreach chain $chains {
 }
 foreach item $unscanned {
     puts $file "unscanned [join $item]"
+}
+foreach item $spares {
+    puts $file "spare [join $item]"
 }
 foreach item $memories {
     lassign $item name cell clocks
