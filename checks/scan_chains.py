@@ -9,8 +9,9 @@ the inversions along each chain are written as simulator plusargs.
   python3 checks/scan_chains.py NETLIST.v --chains 16 --out chains.f
 
 It fails when a chain does not reach its scan_out port, when a flip-flop lies on two
-chains or on none, or when the count of chains differs. It was seen to fail on a copy of
-the stitched netlist with one SI pin of chain 3 tied low,
+chains or on none, or when the count of chains differs. A spare scan flip-flop, named
+spare_, driving nothing and with SE and SI on tie cells, may lie on no chain. It was seen
+to fail on a copy of the stitched netlist with one SI pin of chain 3 tied low,
   sed 's/\\.SI(_03716_)/.SI(1'"'"'b0)/' stitched.v > broken.v
 which gives "chain 3 ends after 62 flops at _03716_, not at scan_out[3]" and exit status 1.
 """
@@ -24,6 +25,8 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE = re.compile(r"^spare_")
 
 
 def read_netlist(path):
@@ -118,8 +121,20 @@ def main():
         lines.append(f"+chain_length_{chain}={len(flops)}")
         lines.append(f"+chain_inverts_{chain}={inversions % 2}")
 
-    # Count scan flops off every chain
-    off_chain = [name for cell, name, pins in instances if SCAN_FLOP.match(cell) and name not in owner]
+    # Count scan flops off every chain, spares apart
+    # A copy of the stitched netlist with spare_sdff_0's SE on scan_en gave "1 scan flops on no
+    # chain, spare_sdff_0 the first".
+    tied = {net for cell, name, pins in instances if TIE.match(cell) for net in pins.values()}
+    off_chain = []
+    spares = 0
+    for cell, name, pins in instances:
+        if not SCAN_FLOP.match(cell) or name in owner:
+            continue
+        if SPARE.match(name) and not pins.get("QN") and pins.get("SE") in tied and pins.get("SI") in tied:
+            spares += 1
+        else:
+            off_chain.append(name)
+    print(f"scan_chains: {spares} spare scan flops on no chain")
     if off_chain:
         print(f"FAIL: {len(off_chain)} scan flops on no chain, {off_chain[0]} the first")
         failures += 1
