@@ -5,6 +5,8 @@
   python3 checks/slvt_share.py LAYOUT.def --max-share 0.28 [--settings flow/settings.tcl]
 
 Macros and tap cells are not counted, since they have no threshold flavour and no function.
+Spare cells (named spare_) are counted apart: all of them are RVT, and in the total they would
+lower the share with cells that do nothing.
 With --settings, the flow's own bound (slvt_share_max) must not exceed the limit either.
 It was seen to fail on the stitched layout with --max-share 0.02, which gives
 "FAIL: SLVT share 2.1% of 36550 cells, over 2.0%" and exit status 1.
@@ -14,9 +16,10 @@ import argparse
 import re
 import sys
 
-COMPONENT = re.compile(r"^\s*-\s+\S+\s+(\S+)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 
 
 def main():
@@ -30,6 +33,7 @@ def main():
     # Count the cells by flavour
     counts = {"R": 0, "L": 0, "SL": 0}
     other = 0
+    spares = 0
     in_components = False
     with open(arguments.layout) as file:
         for line in file:
@@ -39,15 +43,18 @@ def main():
                 break
             elif in_components:
                 match = COMPONENT.match(line)
-                if not match or PHYSICAL.match(match.group(1)):
+                if not match or PHYSICAL.match(match.group(2)):
                     continue
-                flavour = FLAVOUR.search(match.group(1))
+                if SPARE.match(match.group(1)):
+                    spares += 1
+                    continue
+                flavour = FLAVOUR.search(match.group(2))
                 if flavour:
                     counts[flavour.group(1)] += 1
                 else:
                     other += 1
     total = sum(counts.values())
-    print(f"slvt_share: {arguments.layout}: {total} standard cells, {other} others")
+    print(f"slvt_share: {arguments.layout}: {total} standard cells, {other} others, {spares} spare cells apart")
     if total == 0:
         print("FAIL: no standard cells found")
         return 1
