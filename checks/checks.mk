@@ -24,7 +24,7 @@ include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
-.PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff
+.PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff ci-spares
 
 ci: ci-code-table ci-function ci-eco ci-grade ci-flow ci-equiv ci-early ci-own-checks ci-handoff
 	@echo "ci: all checks passed"
@@ -103,6 +103,10 @@ $(CI_BUILD)/scan/cells.v: checks/cell_models.py
 	@mkdir -p $(@D)
 	@test -n "$(CI_CELL_MODELS)" || { echo "FAIL: no cell models of the kit under FLOW_HOME"; false; }
 	@python3 checks/cell_models.py --out $@ $(CI_CELL_MODELS)
+
+# Spare cells of the final layout, held to those of the stitched one
+ci-spares: $(FLOW_BUILD)/6_final.def
+	python3 checks/spare_cells.py $(FLOW_BUILD)/3_2_scan_stitch.def $<
 
 # Hand-off views of the routed layout
 # The flow runs on to the final layout and its views. The committed views must equal the
