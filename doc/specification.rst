@@ -477,3 +477,52 @@ flip-flop after the floorplan. The chains are stitched by location after
 global placement: 15 chains of 414 or 415 flip-flops on core_clk and one of
 57 on fab_clk. scan_en is buffered as a tree from one root buffer at its
 port.
+
+Spare cells
+~~~~~~~~~~~
+
+A speed grade can carry spare cells, which a later metal-only change wires
+in. The 1.125 GHz grade sets ``spare_share`` to 0.01, and releases 1.0 and
+1.1 have none. ``flow/spare_cells.tcl`` adds them right after the chains are
+stitched, so that no spare joins a chain. They stand in clusters on a regular
+grid over the rows, clear of the SRAMs, their halos and the channel
+blockages. A cluster that falls in the lanes or register file region joins
+that region's group. Each cluster holds the cells below and one TIELO and one
+TIEHI cell, whose nets tie every input but the flops' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - Inputs tied
+   * - nand2, nor2, inv
+     - NAND2x1, NOR2x1, INVx1
+     - 2 each
+     - high
+   * - aoi22, oai22
+     - AOI22x1, OAI22x1
+     - 1 each
+     - high
+   * - buf, xor2
+     - BUFx2, XOR2x1
+     - 1 each
+     - low
+   * - dff, sdff
+     - DFFHQNx1, SDFHx1
+     - 1 each
+     - low, clock on core_clk
+
+Every cell is RVT, and the kit has no MUX2. A spare is named
+``spare_<kind>_<n>``, and cluster n has the tie cells ``spare_tie_low_<n>``
+and ``spare_tie_high_<n>`` on the nets ``spare_low_<n>`` and
+``spare_high_<n>``. The stitching stage's log lists every cluster with its
+position, region and cells. Gates, tie cells and tie nets are dont_touch, so
+that repair neither resizes nor buffers them. The flops are left free,
+because the tree builder stops at a dont_touch flop. Their clock pins hang on
+core_clk, so that the tree reaches them, since the timer counts a flop with a
+tied clock pin as an unclocked register. The scan description lists the spare
+flops as spare records on no chain, and the SLVT share leaves spares out.
+``make ci-spares`` holds the spares of the final layout to those of the
+stitched one by name, cell and tie pins.
