@@ -46,7 +46,7 @@ if {[info exists ::env(CHECK_STAGE)]} {
     set stage $::env(CHECK_STAGE)
 }
 read_db $build/$stage.odb
-set sdc constraints/$mode.sdc
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 if {[info exists ::env(CHECK_SDC)]} {
     set sdc $::env(CHECK_SDC)
 }

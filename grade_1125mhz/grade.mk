@@ -56,7 +56,7 @@ grade-signoff-run: grade-layout
 	signoff run signoff/hotelier_bfd_1125mhz.toml --out build/signoff/hotelier_bfd_1125mhz
 
 grade-own: grade-layout
-	$(MAKE) ci-slvt ci-scan CI_STAGE=6_final $(GRADE_OWN)
+	$(MAKE) ci-slvt ci-scan ci-spares CI_STAGE=6_final $(GRADE_OWN)
 	$(MAKE) ci-utilization $(GRADE_OWN)
 	$(MAKE) ci-latency xcheck CI_RTL="$(GRADE_RTL)" DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_BUILD)/bench $(GRADE_OWN)
 	$(MAKE) check-lef check-lib check-pin-map scan-capture $(GRADE_OWN)
