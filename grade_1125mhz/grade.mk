@@ -88,3 +88,48 @@ grade-order-miss: grade-src
 	    && grep -q '$(GRADE_ORDER_MISS)' $(GRADE_BUILD)/order/sim/registers,refresh_7.log \
 	    || { echo "FAIL: the run registers,refresh with seed 7 no longer fails as listed"; false; }
 	@echo "LISTED MISS: registers,refresh with seed 7 at 889 ps: $(GRADE_ORDER_MISS)"
+
+# The copy's files are made by grade-src
+$(GRADE_SRC)/rtl/%.sv $(GRADE_SRC)/tb/%.sv: $(GRADE_SRC)/patched
+	@test -f $@
+
+# Unit benches of the grade's changed stages and of the suspect scan
+# Each bench reads its module from the grade's copy unless GRADE_*_MODULE names another file.
+GRADE_BENCH_BUILD ?= $(GRADE_BUILD)/benches
+GRADE_BENCH_SEED ?= 1
+GRADE_BENCHES := synd_weight regs_counters suspect_scan
+GRADE_WEIGHT_MODULE ?= $(GRADE_SRC)/rtl/bfd_synd_weight.sv
+GRADE_REGS_MODULE ?= $(GRADE_SRC)/rtl/bfd_regs.sv
+GRADE_SCAN_MODULE ?= $(GRADE_SRC)/rtl/bfd_suspect_scan.sv
+GRADE_PACKAGES := $(GRADE_SRC)/rtl/bfd_code_pkg.sv $(GRADE_SRC)/rtl/bfd_pkg.sv
+GRADE_WEIGHT_SOURCES := $(GRADE_PACKAGES) $(GRADE_SRC)/rtl/bfd_adder_tree.sv $(GRADE_WEIGHT_MODULE) \
+	grade_1125mhz/tb/bfd_synd_weight_tb.sv
+GRADE_REGS_SOURCES := $(GRADE_REGS_MODULE) grade_1125mhz/tb/bfd_regs_counters_tb.sv
+GRADE_SCAN_SOURCES := $(GRADE_PACKAGES) $(GRADE_SRC)/rtl/bfd_first_three.sv $(GRADE_SCAN_MODULE) \
+	grade_1125mhz/tb/bfd_suspect_scan_tb.sv
+GRADE_BENCH_RUNS := four_state verilator
+
+include tools/grade_sim.mk
+
+.PHONY: grade-benches $(addprefix grade-bench-,$(GRADE_BENCHES))
+
+# Run every bench in both simulators, one line each, and fail if any run failed
+grade-benches:
+	@failed=""; \
+	for bench in $(GRADE_BENCHES); do \
+	  for run in $(GRADE_BENCH_RUNS); do \
+	    log=$(GRADE_BENCH_BUILD)/$$bench/$${run}_$(GRADE_BENCH_SEED).log; \
+	    out=$(GRADE_BENCH_BUILD)/$$bench/$${run}_make.log; \
+	    mkdir -p $(GRADE_BENCH_BUILD)/$$bench; \
+	    if $(MAKE) --no-print-directory $$log > $$out 2>&1; then \
+	      echo "$$bench, $$run: $$(grep -m1 ' PASS' $$log)"; \
+	    else \
+	      failed="$$failed $$bench/$$run"; \
+	      echo "$$bench, $$run: FAIL, $$(grep -m1 -E 'FAIL|rror' $$out)"; \
+	    fi; \
+	  done; \
+	done; \
+	test -z "$$failed" || { echo "FAIL:$$failed"; false; }
+
+$(addprefix grade-bench-,$(GRADE_BENCHES)): grade-bench-%:
+	@$(MAKE) --no-print-directory grade-benches GRADE_BENCHES=$*
