@@ -133,3 +133,13 @@ grade-benches:
 
 $(addprefix grade-bench-,$(GRADE_BENCHES)): grade-bench-%:
 	@$(MAKE) --no-print-directory grade-benches GRADE_BENCHES=$*
+
+# Regression of the grade's copy, at the period of the grade's design description
+# The design description names the copy in build/1125mhz/src, which GRADE_BUILD can move.
+GRADE_REGRESS_BUILD ?= $(GRADE_BUILD)/regress
+GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
+.PHONY: grade-regress
+grade-regress: grade-src
+	$(MAKE) regress DESIGN_JSON=$(GRADE_DESIGN) REGRESS_BUILD=$(GRADE_REGRESS_BUILD) \
+	    SIM_RTL="$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_RTL))" \
+	    SIM_BENCH="$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_BENCH_FILES))"
