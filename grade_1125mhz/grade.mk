@@ -60,7 +60,7 @@ grade-own: grade-layout
 	$(MAKE) ci-utilization $(GRADE_OWN)
 	$(MAKE) ci-latency xcheck CI_RTL="$(GRADE_RTL)" DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_BUILD)/bench $(GRADE_OWN)
 	$(MAKE) check-lef check-lib check-pin-map scan-capture $(GRADE_OWN)
-	$(MAKE) check-lef-outline $(GRADE_OWN)
+	$(MAKE) check-lef-outline grade-benches $(GRADE_OWN)
 	grep -h '^Clock .* insertion delay' $(foreach corner,$(CORNERS),$(GRADE_FLOW)/6_final_$(corner).log)
 
 # Pins and outline of the grade's abstract against the final layout of release 1.1
@@ -70,7 +70,7 @@ check-lef-outline: $(V)/$(TOP).lef $(ECO_FLOW)/6_final.def checks/lef_check.py
 
 # Function of the grade's copy in continuous integration
 .PHONY: ci-grade
-ci-grade: grade-src grade-order-miss
+ci-grade: grade-src grade-order-miss grade-benches
 	$(call signoff_partial,--only $(CI_FUNCTION_CHECKS),$(CI_BUILD)/grade_function)
 ci-grade: CI_SIGNOFF := signoff/hotelier_bfd_1125mhz.toml
 
