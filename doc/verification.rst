@@ -225,6 +225,65 @@ acted in every run (other memory writes in 12 to 560 cycles of a run, other
 samples in 154 to 25,970 cycles), and no output differed. That bench is not
 kept in the repository.
 
+The mutated netlist that the sign-off's mutant check writes
+(``mutants/mutated.v``, in the runs of release 1.0 and of release 1.1)
+shows where mutant 29 lies: the stuck input is the group bit of the lane
+term at position 21 in the chain of the first bit found, which is the term
+that ``tests/mutants/scan_lane_group.patch`` changes. The lanes register
+``counter_f`` from ``counter_p`` in every cycle, so the group that stage S1
+finds first always holds a hit in stage S2, and the first bit found never
+lies past position 7. ``make mutant-proof-scan_lane_group``, run again for
+release 2.0, gave EQUIVALENT (exit status 0) after 786 s on three threads.
+The proof reads ``rtl/``, and the grade's copy holds the seven files of that
+unit unchanged.
+
+Unit benches of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changes the syndrome weight and the register unit. Three unit
+benches in ``grade_1125mhz/tb`` check them, and the suspect scan, against
+the specification and the interface description, and read no name inside a
+module but the counters that the register bench sets. ``make
+grade-benches`` runs each in the four-state simulator and in Verilator on
+the grade's copy, with one line each. Each bench was seen to fail on
+copies with a planted fault, named beside its rule in
+``tools/grade_sim.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it checks
+     - Seen to fail on
+   * - ``bfd_synd_weight_tb``
+     - the weight of the rows of the cycle of ``sample`` in the second
+       cycle after it, the cycle of ``decide``. Rows are random in every
+       other cycle. Every bit alone and every bit cleared, whole rows, lanes
+       and runs of 32 and 64 bits, random rows at seven densities, samples
+       spaced as at a boundary and back to back (4,051 samples)
+     - one bit of one group dropped, and the weight one cycle late
+   * - ``bfd_regs_counters_tb``
+     - every register and the configuration outputs in every cycle, against
+       a model of the register map: beats of each result spaced and back to
+       back, restores from 0 to 8, corrected counts around the working
+       REFRESH_THRESHOLD, IRQ_STATUS cleared in each cycle around a new event
+       of each bit, the interrupt output one cycle after IRQ_STATUS, writes
+       to read-only and unmapped addresses, a core reset. Every counter wraps
+       from a value set by its RTL name, and CORRECTED_BITS also wraps by
+       counting, in 524,288 beats
+     - every counter one cycle late, CODEWORDS alone one cycle late, and a
+       clear that wins over a new event
+   * - ``bfd_suspect_scan_tb``
+     - the three suspects of 1,956 scans against the specification's
+       choice. For each count and for every third group and lane, one hit
+       in each of two groups and one in the third group, so that the third
+       bit found lies in the third group and ``slot_group_s1[8]`` is read
+       for the odd groups. Zero counts, group and column edges, random
+       counters
+     - the patch of mutant 29 moved from the first to the third bit found,
+       in 14 scans. With the patch as drawn it passes, as the proof above
+       says it must
+
 Other checks
 ------------
 
@@ -557,10 +616,8 @@ sign-off crossing check covers structurally.
 The mutant proofs hold at the ports of their units and rely on the top
 connecting the units' modules as the unit files do. No test or proof covers
 the surviving mutant of the sequencer that removes ``stop`` from ``kill``.
-Each mutant's patch in ``tests/mutants`` restates it by hand. For the
-suspect scan the sign-off's mutant list gives the file, the line, the level
-(0) and the register bit (``slot_group_s1[8]``, bit 3 of a 7-bit lane
-term), but neither the found index nor the bit position, so the patch
-assumes the first bit found and position 21. If the drawn mutant lies in the lane of the third bit found,
-it can be seen at the ports (the unit proof of that variant shows a
-difference) and the testbench misses it.
+Each mutant's patch in ``tests/mutants`` restates it by hand, and that of
+the suspect scan was matched to the sign-off's mutated netlist (see
+Surviving mutants). The variant of it in the lane of the third bit found,
+which the ports can show, is caught by the suspect scan's unit bench, not by
+the top-level testbench.
