@@ -23,6 +23,7 @@ export FLOW_GRADE
 COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE)
 FUNC_SDC := $(shell echo 'source flow/settings.tcl; puts $$func_sdc' | tclsh)
 FUNC_SDCS := $(sort constraints/func.sdc $(FUNC_SDC))
+PIN_TABLE := $(shell echo 'source flow/settings.tcl; puts $$pin_table' | tclsh)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 CORNERS := slow typical fast
 V := $(B)/views
@@ -81,7 +82,7 @@ endef
 ifeq ($(FLOW_KIND),eco)
 include eco/flow.mk
 else
-$(eval $(call stage,2_1_floorplan,floorplan,$(B)/1_synth.v,flow/power_grid.tcl))
+$(eval $(call stage,2_1_floorplan,floorplan,$(B)/1_synth.v,flow/power_grid.tcl $(PIN_TABLE)))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(B)/2_1_floorplan.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(B)/2_2_scan_swap.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(B)/3_1_global_place.odb,flow/spare_cells.tcl))

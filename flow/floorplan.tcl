@@ -179,13 +179,42 @@ foreach {side patterns} $pin_sides {
         }
     }
 }
-dict for {group names} $pin_groups {
-    lassign [dict get $pin_ranges $group] low high
-    set edge [dict get $side_names [lindex [split $group _] 0]]
-    puts [format "Pins %s: %d from %.2f to %.2f" $group [llength $names] $low $high]
-    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+if {$pin_table eq ""} {
+    dict for {group names} $pin_groups {
+        lassign [dict get $pin_ranges $group] low high
+        set edge [dict get $side_names [lindex [split $group _] 0]]
+        puts [format "Pins %s: %d from %.2f to %.2f" $group [llength $names] $low $high]
+        set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+} else {
+    # Place each pin where the table puts it
+    # place_pin fixes a pin, and the pins of an earlier layout are only placed.
+    set file [open $pin_table]
+    set placed_pins 0
+    while {[gets $file line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            $bpin setPlacementStatus PLACED
+        }
+        incr placed_pins
+    }
+    close $file
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL"} {
+            incr signal_pins
+        }
+    }
+    if {$placed_pins != $signal_pins} {
+        error "$pin_table places $placed_pins pins of $signal_pins"
+    }
+    puts "Pins from $pin_table: $placed_pins"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
 
 # Regions for the flip lanes and the syndrome register file
 # Each band spans the datapath and takes its height from its own cells' area at the region

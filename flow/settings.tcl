@@ -84,6 +84,9 @@ set pin_sides {
     north {reg_* fab_clk fab_rst_n}
     south {core_clk core_rst_n scan_* test_mode}
 }
+# Table of pin positions, one pin a line by name, layer, centre and size in um, empty where the
+# pins are placed along their sides
+set pin_table {}
 
 # Regions
 set region_lanes {^u_lanes[./]}

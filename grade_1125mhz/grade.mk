@@ -9,7 +9,7 @@ GRADE_MODULES := $(sort $(wildcard grade_1125mhz/rtl/*.sv))
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 GRADE_LAYOUT := FLOW_GRADE=$(GRADE_SETTINGS) FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(GRADE_FLOW)
 
-.PHONY: grade-src grade-synth grade-place grade-groute grade-layout
+.PHONY: grade-src grade-synth grade-place grade-groute grade-layout grade-pins
 
 grade-src: $(GRADE_SRC)/patched
 
@@ -143,3 +143,8 @@ grade-regress: grade-src
 	$(MAKE) regress DESIGN_JSON=$(GRADE_DESIGN) REGRESS_BUILD=$(GRADE_REGRESS_BUILD) \
 	    SIM_RTL="$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_RTL))" \
 	    SIM_BENCH="$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_BENCH_FILES))"
+
+# Pins of release 1.1, which the grade keeps
+GRADE_PINS_FROM := build/eco/flow/6_final.def
+grade-pins: $(GRADE_PINS_FROM) flow/pin_table.py
+	python3 flow/pin_table.py $(GRADE_PINS_FROM) --out grade_1125mhz/pins.txt

@@ -7,6 +7,10 @@ set func_sdc constraints/func_1125mhz.sdc
 # The outline of release 1.1, so that either grade fits the same place
 set core_size {145.260 103.950}
 
+# Pins
+# The pins keep release 1.1's places, which the placer would not find again for another netlist.
+set pin_table grade_1125mhz/pins.txt
+
 # Spare cells
 # About one cell in a hundred is a spare, for metal-only changes after release.
 set spare_share 0.01
