@@ -220,10 +220,53 @@ if {$pin_table eq ""} {
 # Each band spans the datapath and takes its height from its own cells' area at the region
 # density, counted with the scan flops that replace the plain ones. The register file's band lies
 # on top of the lanes' band.
+# The top-level gates that a region's cells alone drive, mostly inverters on the flops' QN and the
+# lanes' adders, are placed outside the band when they are not in the region, and each of their
+# nets then crosses the band's edge.
+proc region_members {pattern} {
+    global region_glue
+    set members [instances_matching $pattern]
+    if {!$region_glue} {
+        return $members
+    }
+    set inside {}
+    foreach inst $members {
+        dict set inside $inst 1
+    }
+    set glue {}
+    foreach inst [[top_block] getInsts] {
+        if {[dict exists $inside $inst] || [regexp {[./]} [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set inputs 0
+        set driven 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            incr inputs
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![dict exists $inside $driver]} {
+                set driven 0
+                break
+            }
+        }
+        if {$driven && $inputs} {
+            lappend glue $inst
+        }
+    }
+    puts "Region cells of $pattern: [llength $members], and [llength $glue] top-level gates that they drive"
+    concat $members $glue
+}
 proc region_cells_area {pattern} {
     global plain_flop scan_flop_area_gain
     set area 0.0
-    foreach inst [instances_matching $pattern] {
+    foreach inst [region_members $pattern] {
         set area [expr {$area + [instance_area $inst]}]
         if {[regexp "^$plain_flop\$" [[$inst getMaster] getName]]} {
             set area [expr {$area + $scan_flop_area_gain}]
@@ -238,7 +281,7 @@ proc make_region {name pattern left bottom right top} {
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region $name]
     set count 0
-    foreach inst [instances_matching $pattern] {
+    foreach inst [region_members $pattern] {
         $group addInst $inst
         incr count
     }

@@ -93,6 +93,8 @@ set region_lanes {^u_lanes[./]}
 set region_register_file {^u_synd_rf[./]}
 set register_file_storage {^u_synd_rf[./](row|shadow)}
 set region_density 0.65
+# Where set, a region also takes the top-level gates that its own cells alone drive.
+set region_glue 0
 set lanes_gap 11.0
 
 # Taps

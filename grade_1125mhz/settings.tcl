@@ -11,6 +11,9 @@ set core_size {145.260 103.950}
 # The pins keep release 1.1's places, which the placer would not find again for another netlist.
 set pin_table grade_1125mhz/pins.txt
 
+# Regions
+set region_glue 1
+
 # Spare cells
 # About one cell in a hundred is a spare, for metal-only changes after release.
 set spare_share 0.01
