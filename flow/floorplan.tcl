@@ -292,11 +292,17 @@ set region_right [expr {$core_right - $macro_channel}]
 set region_width [expr {$region_right - $region_left}]
 
 set lanes_bottom [expr {$core_bottom + $regfile_height + $lanes_gap}]
-set lanes_height [expr {[region_cells_area $region_lanes] / $region_density / $region_width}]
+set lanes_density [expr {$lanes_density eq "" ? $region_density : $lanes_density}]
+set lanes_left [expr {$lanes_reach_west ? $west_column_right + $macro_halo : $region_left}]
+set lanes_height [expr {[region_cells_area $region_lanes] / $lanes_density / ($region_right - $lanes_left)}]
 set lanes_top [expr {$row_height * round(($lanes_bottom + $lanes_height) / $row_height)}]
+# A lane band that reaches west must stay below the upper channel SRAM, whose pins face its west end.
+if {$lanes_reach_west && $lanes_top > $chan_high_bottom} {
+    error [format "lane band top %.2f um rises beside the upper channel SRAM at %.2f um" $lanes_top $chan_high_bottom]
+}
 set register_file_height [expr {[region_cells_area $region_register_file] / $region_density / $region_width}]
 set register_file_top [expr {$row_height * round(($lanes_top + $register_file_height) / $row_height)}]
-make_region lanes $region_lanes $region_left $lanes_bottom $region_right $lanes_top
+make_region lanes $region_lanes $lanes_left $lanes_bottom $region_right $lanes_top
 make_region register_file $region_register_file $region_left $lanes_top $region_right $register_file_top
 
 # Keep logic out of the SRAM channels

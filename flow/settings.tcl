@@ -95,6 +95,10 @@ set register_file_storage {^u_synd_rf[./](row|shadow)}
 set region_density 0.65
 # Where set, a region also takes the top-level gates that its own cells alone drive.
 set region_glue 0
+# Density of the lane band, empty where it is region_density
+set lanes_density {}
+# Where set, the lane band reaches west past the register file, to the halo of the channel SRAMs.
+set lanes_reach_west 0
 set lanes_gap 11.0
 
 # Taps

@@ -13,6 +13,11 @@ set pin_table grade_1125mhz/pins.txt
 
 # Regions
 set region_glue 1
+# The lane band takes the codeword and suspect scan traffic through its bottom edge, over the free
+# corner between the channel SRAMs, and not through its west end, and its lower density leaves
+# its flops more of M2.
+set lanes_reach_west 1
+set lanes_density 0.55
 
 # Spare cells
 # About one cell in a hundred is a spare, for metal-only changes after release.
