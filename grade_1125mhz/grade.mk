@@ -7,7 +7,9 @@ GRADE_SETTINGS := grade_1125mhz/settings.tcl
 GRADE_DESIGN := grade_1125mhz/design.json
 GRADE_MODULES := $(sort $(wildcard grade_1125mhz/rtl/*.sv))
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
-GRADE_LAYOUT := FLOW_GRADE=$(GRADE_SETTINGS) FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(GRADE_FLOW)
+# The design description names the default copy, so a build elsewhere reads its own copy instead.
+GRADE_LAYOUT = FLOW_GRADE=$(GRADE_SETTINGS) FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(GRADE_FLOW) \
+	RTL_FILES="$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_RTL))"
 
 .PHONY: grade-src grade-synth grade-place grade-groute grade-layout grade-pins
 
