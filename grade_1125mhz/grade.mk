@@ -150,3 +150,68 @@ grade-regress: grade-src
 GRADE_PINS_FROM := build/eco/flow/6_final.def
 grade-pins: $(GRADE_PINS_FROM) flow/pin_table.py
 	python3 flow/pin_table.py $(GRADE_PINS_FROM) --out grade_1125mhz/pins.txt
+
+# Path reports of the placed grade
+# The stage paths give the worst path into each register group of the syndrome weight, from
+# its last registers onward, and from dec_ready.
+.PHONY: grade-paths
+GRADE_PATHS := $(GRADE_FLOW)/paths
+GRADE_PATHS_RUN = FLOW_GRADE=$(GRADE_SETTINGS) FLOW_BUILD=$(GRADE_FLOW) PATHS_STAGE=3_3_detail_place \
+	PATHS_CORNER=slow PATHS_MODE=func PATHS_OUT=$(GRADE_PATHS) $(call PNR_RUN,$(1))
+
+grade-paths: $(GRADE_FLOW)/3_3_detail_place.odb
+	@mkdir -p $(GRADE_PATHS)
+	@echo "Paths of the placed grade in $(GRADE_FLOW)"
+	@$(call GRADE_PATHS_RUN,flow/path_report.tcl) > $(GRADE_PATHS)/slow_func.log 2>&1 \
+	    || { tail -20 $(GRADE_PATHS)/slow_func.log; false; }
+	@$(call GRADE_PATHS_RUN,flow/stage_paths.tcl) > $(GRADE_PATHS)/stage_paths.log 2>&1 \
+	    || { tail -20 $(GRADE_PATHS)/stage_paths.log; false; }
+	@sed -n '/^Stage /,/^port paths/p' $(GRADE_PATHS)/near_critical.txt
+	@cat $(GRADE_PATHS)/stage_paths.txt
+
+# Proofs against release 1.1
+# Each changed module is proved against its text in release 1.1, renamed, from a reset, with every
+# input free. The boundary proof shows that the sequencer reads the weight two cycles after it
+# samples, which is where the weight proof compares.
+.PHONY: grade-proof grade-proof-regs grade-proof-weight grade-proof-decide grade-reference
+GRADE_PROOF := $(GRADE_BUILD)/proof
+GRADE_REFERENCE := $(GRADE_PROOF)/release_1.1
+
+grade-proof: grade-proof-regs grade-proof-weight grade-proof-decide
+
+# Release 1.1's sources, patched as its ECO patches them
+grade-reference:
+	@$(MAKE) --no-print-directory eco-src ECO_BUILD=$(GRADE_REFERENCE)
+
+# Run one proof in its folder, where only PASS passes
+define grade_proof_run
+	@echo "Proof $(1)"
+	@cd $(GRADE_PROOF)/$(1) && sby -f $(1).sby > $(1).log 2>&1; status=$$?; \
+	    grep -E 'summary: engine|DONE' $(1).log | tail -2; \
+	    test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(1).log
+endef
+
+grade-proof-regs: grade-src grade-reference
+	@rm -rf $(GRADE_PROOF)/regs_equiv
+	@mkdir -p $(GRADE_PROOF)/regs_equiv
+	sed 's/^module bfd_regs /module bfd_regs_ref /' $(GRADE_REFERENCE)/src/rtl/bfd_regs.sv \
+	    > $(GRADE_PROOF)/regs_equiv/bfd_regs_ref.sv
+	cp $(GRADE_SRC)/rtl/bfd_regs.sv grade_1125mhz/proof/regs_equiv.sv grade_1125mhz/proof/regs_equiv.sby \
+	    $(GRADE_PROOF)/regs_equiv/
+	$(call grade_proof_run,regs_equiv)
+
+grade-proof-weight: grade-src grade-reference
+	@rm -rf $(GRADE_PROOF)/weight_equiv
+	@mkdir -p $(GRADE_PROOF)/weight_equiv
+	sed 's/^module bfd_synd_weight/module bfd_synd_weight_ref/' $(GRADE_REFERENCE)/src/rtl/bfd_synd_weight.sv \
+	    > $(GRADE_PROOF)/weight_equiv/bfd_synd_weight_ref.sv
+	cp $(addprefix $(GRADE_SRC)/rtl/,bfd_code_pkg.sv bfd_pkg.sv bfd_adder_tree.sv bfd_synd_weight.sv) \
+	    grade_1125mhz/proof/weight_equiv.sv grade_1125mhz/proof/weight_equiv.sby $(GRADE_PROOF)/weight_equiv/
+	$(call grade_proof_run,weight_equiv)
+
+grade-proof-decide: grade-src
+	@rm -rf $(GRADE_PROOF)/sched_decide
+	@mkdir -p $(GRADE_PROOF)/sched_decide
+	cp $(addprefix $(GRADE_SRC)/rtl/,bfd_code_pkg.sv bfd_pkg.sv bfd_sched.sv) \
+	    grade_1125mhz/proof/sched_decide.sv grade_1125mhz/proof/sched_decide.sby $(GRADE_PROOF)/sched_decide/
+	$(call grade_proof_run,sched_decide)
