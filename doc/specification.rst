@@ -526,3 +526,172 @@ tied clock pin as an unclocked register. The scan description lists the spare
 flops as spare records on no chain, and the SLVT share leaves spares out.
 ``make ci-spares`` holds the spares of the final layout to those of the
 stitched one by name, cell and tie pins.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.125 GHz grade of the block, with a core clock of
+889 ps at the slow corner, laid out from RTL in the outline and with the
+pins of release 1.1. Its function is that of release 1.1, bit for bit, in
+every output and at every cycle. The grade's sources are release 1.1's
+with two whole modules replaced from ``grade_1125mhz/rtl/``, and ``make
+grade-src`` builds the copy. Every figure below is placed setup slack at
+the slow corner with ideal clocks, after placement repair, from ``make
+grade-place`` and ``make grade-paths`` in the build folder named.
+
+Syndrome weight
+~~~~~~~~~~~~~~~
+
+On release 1.1's sources (build/rtl_base, the same layout as run 05) the
+weight's first stage missed setup: u_synd_rf.rows[417] to
+u_weight.group_count_q[81] at -31.9 ps. The path runs through the
+inverter that drives the row bit's other loads, five full adders of the
+32-bit group count and the multiplexer of the register's enable.
+
+The weight of the grade counts 64 groups of 16 bits in the first cycle,
+adds them into eight parts of eight groups in the second and adds the
+parts in the boundary cycle, which still holds the zero detect and the
+restart controller's compare. Neither count register has an enable. The
+weight therefore follows the rows by two cycles in every cycle, and the
+module reads neither ``sample`` nor ``rst_n``, which stay in its ports.
+The restart controller reads the weight only when ``decide`` is 1, two
+cycles after the sequencer's sample, so the weight that it reads and the
+cycle in which it reads it are those of release 1.1.
+
+.. list-table:: Weight stages at 889 ps
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1 (build/rtl_base)
+     - Release 2.0 (build/rtl_f2)
+   * - rows to group counts
+     - -31.9 ps, 15 cells
+     - +42.8 ps, 10 cells
+   * - group counts to part counts
+     - +73.9 ps
+     - +48.1 ps
+   * - part counts to the restart controller
+     - +36.8 ps (u_scan.list_count[4])
+     - +59.4 ps (best[7])
+   * - weight registers, cells of u_weight
+     - 229, 2,204
+     - 384, 2,289
+   * - placed cells, utilization
+     - 39,199, 58.2%
+     - 39,419, 58.9%
+
+The worst core_clk path of build/rtl_f2 is the first weight stage at
++42.8 ps. No other stage is below +45.5 ps.
+
+Every structure that was tried was placed. The table gives those that
+decided the choice, with the weight stages in the order above.
+
+.. list-table:: Weight structures tried, with the grade's register unit
+   :header-rows: 1
+
+   * - Build
+     - Groups and parts
+     - Enables
+     - Stages (ps)
+     - Utilization
+   * - build/rtl_e5b
+     - 32 of 32 bits, 4 parts (release 1.1)
+     - both
+     - -43.9, +44.4, +55.5
+     - 58.2%
+   * - build/rtl_e8b
+     - 64 of 16 bits, 8 parts
+     - parts only
+     - -2.7, +51.8, +57.9
+     - 59.0%
+   * - build/rtl_f2
+     - 64 of 16 bits, 8 parts
+     - none
+     - +42.8, +48.1, +59.4
+     - 58.9%
+   * - build/rtl_e9
+     - 64 of 16 bits counted as zeros, 8 parts
+     - none
+     - +20.5, +38.4, +63.4
+     - 58.9%
+   * - build/rtl_e7b
+     - 128 of 8 bits, 8 parts
+     - none
+     - +63.2, +51.6, +74.4
+     - 59.7%
+   * - build/rtl_f1
+     - 128 of 8 bits, 16 parts
+     - none
+     - +87.7, +44.6, +47.3
+     - 60.0%
+
+Groups of 8 bits gave the first stage the most slack, but cost 1,000 to
+1,400 more placed cells, and build/rtl_f1 left the P stage at +17.6 ps
+against +101.1 ps in build/rtl_f2. Counting zeros, so that the adders take
+the flops' inverted outputs without the inverter, moved the long wire to
+the flops (build/rtl_e9), and with groups of 32 it missed by 206.6 ps
+(build/rtl_e1). The results scatter by some tens of picoseconds with
+changes that leave the first stage alone: the enable of the part counts
+moved it from +42.8 to -2.7 ps, and renamed signals of the same design
+gave +37.1 ps (build/rtl_e8n).
+
+Status counters
+~~~~~~~~~~~~~~~
+
+In release 1.1 the counters added 1-bit terms that held ``status_valid``,
+which follows dec_ready in the same cycle, so dec_ready reached the
+counters' carry chains. The refresh alert's counter was enabled by
+``status_valid & refresh_event``, which synthesis folded into the carry-in
+in a first version of the change (build/rtl_e6, dec_ready to
+u_regs.refresh_alerts[29], 12 cells). In the sign-off of run 04 the path
+was at +6.7 ps at 941 ps. The grade's register unit forms every increment from the
+registered status fields alone and uses ``status_valid`` only as the
+enable of all seven counters. The counters and IRQ_STATUS still update in
+the cycle in which the status beat is transferred.
+
+.. list-table:: dec_ready to the status counters at 889 ps
+   :header-rows: 1
+
+   * - Build
+     - Worst path
+     - Slack
+     - Depth
+   * - build/rtl_base (release 1.1)
+     - dec_ready to u_regs.failures[30], through the incrementer
+     - +64.7 ps
+     - 11 cells
+   * - build/rtl_e5b (grade register unit)
+     - dec_ready to u_regs.refresh_alerts[26], the enable meeting the sum in the last two gates
+     - +113.6 ps
+     - 8 cells
+   * - build/rtl_f2 (release 2.0)
+     - dec_ready to u_regs.failures[27]
+     - +129.2 ps
+     - 9 cells
+
+Cycle behaviour
+~~~~~~~~~~~~~~~
+
+``make grade-proof`` runs three proofs with the open formal tools, each
+from a reset with every input free. regs_equiv proves the register unit
+equal to release 1.1's at every output in every cycle. weight_equiv proves
+the weight equal to release 1.1's in every cycle two after a sample, and
+sched_decide proves that the sequencer, which the grade does not change,
+raises ``decide`` exactly in those cycles. Each proof was seen to fail on
+a changed input, as its file notes.
+
+The locked testbench passes all twelve runs of the grade's design
+description (``make bench DESIGN_JSON=grade_1125mhz/design.json``), and its
+logs are line for line those of the same runs on release 1.1's sources,
+with 79 cycles an iteration on the workload run. ``make ci-latency`` gives
+6 cycles from issue to syndrome update, and ``make xcheck`` passes with
+348 core_clk and 80 fab_clk edges checked.
+
+Open
+~~~~
+
+The figures are of placed layouts with ideal clocks. The grade has not
+been taken through the clock tree and routing, and the sign-off has not
+been run on it. The count registers now load in every cycle, which adds
+switching in the weight and in the restart controller's compare; no power
+figure of the grade has been measured.
