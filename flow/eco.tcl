@@ -18,6 +18,26 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
 # Extraction drops the router's patches, so the last route puts them back before saving.
 detailed_route {*}$routing -output_drc $build/6_final_drc.rpt
 puts "Router violations: [detailed_route_num_drvs]"
+
+# Route the nets of the last violations again
+# Violations between two nets at their pins stay where the router left them. Their wires are
+# taken up and the nets routed again from global routes, for at most route_closing_rounds rounds.
+for {set round 1} {$round <= $route_closing_rounds && [detailed_route_num_drvs] > 0} {incr round} {
+    set report [open $build/6_final_drc.rpt]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $report]] { set name }]]
+    close $report
+    puts "Round $round: routing [llength $names] nets again: [join $names {, }]"
+    global_route -start_incremental
+    foreach name $names {
+        set wire [[[top_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$routing -output_drc $build/6_final_drc.rpt
+    puts "Router violations: [detailed_route_num_drvs]"
+}
 check_antennas
 
 # Fill every gap in the rows again; the taps stay where they are

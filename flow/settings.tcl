@@ -207,6 +207,8 @@ set hold_margin 12
 set route_bottom_layer M2
 # A route that does not close ends after this many seconds, with what violations are left.
 set route_time_limit 1200
+# Rounds of the final stage that route the nets of the last violations again, none by default
+set route_closing_rounds 0
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Layout stream

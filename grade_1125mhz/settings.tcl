@@ -22,3 +22,8 @@ set lanes_density 0.55
 # Spare cells
 # About one cell in a hundred is a spare, for metal-only changes after release.
 set spare_share 0.01
+
+# Routing stages
+# Two nets at the south pins were left with an end-of-line spacing violation on M5 by the
+# final route; routed again from their global routes, they closed.
+set route_closing_rounds 3
