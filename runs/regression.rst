@@ -44,8 +44,8 @@ The same 96 seeds ran on the RTL of release 2.0, release 1.1's patched
 design with the grade's register unit and syndrome weight (modules of
 commit e1a9824), at the grade's period of 889 ps (``make grade-regress
 GRADE_BUILD=build/main_a REGRESS_JOBS=3``). All 96 seeds passed: 192,000
-frames, 176,522 codewords decoded, 26896 refresh alerts, no mismatched
+frames, 176,522 codewords decoded, 26,896 refresh alerts, no mismatched
 frame, in 1,457 s of wall time beside two layout runs. The framing frames
-differ from release 1.1's (15,478 against 15,370) because the bench times
-its stimulus in nanoseconds, so a faster core clock moves the cycle at
-which each beat arrives. The summary is ``regression_2.0_summary.rst``.
+differ from release 1.1's (15,478 against 15,370): the same seed does not
+give the same frames at another period, as the registers test of the
+design description also showed between 889 and 941 ps. The summary is ``regression_2.0_summary.rst``.
