@@ -2,8 +2,8 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-# A speed grade's own constraints set core_period in ps and then read this file.
 if {![info exists core_period]} {
+    # The first grade's period in ps; a later grade's constraints set their own and read this file
     set core_period 941
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]

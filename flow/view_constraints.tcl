@@ -110,11 +110,45 @@ $replay alias at_mean_arrival reference_words
 $replay alias unknown record_command
 
 # Write the constraints statement by statement, with their comments
-# The helper that the block's constraints source is resolved above, so its line is left out.
+# The helper that the block's constraints source is resolved above, so its line is left out. A
+# grade's constraints set their own values and source the shared file, whose statements follow
+# in its place, without its title line.
+proc replay_file {path} {
+    global replay written
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set text ""
+    set statement {}
+    foreach line [lrange $lines 1 end] {
+        if {$statement eq "" && [regexp {^\s*(#.*)?$} $line]} {
+            append text $line\n
+            continue
+        }
+        append statement $line\n
+        if {![info complete $statement]} {
+            continue
+        }
+        if {[regexp {^\s*source\s+(\S+)\s*$} $statement -> sourced] && [file pathtype $sourced] eq "relative"} {
+            append text [replay_file $sourced]
+        } elseif {![regexp {^\s*source\s} $statement]} {
+            set written {}
+            $replay eval $statement
+            foreach command $written {
+                append text $command\n
+            }
+        }
+        set statement {}
+    }
+    if {$statement ne ""} {
+        error "$path ends inside a statement"
+    }
+    return $text
+}
+
 set file [open $block_sdc]
-set lines [split [string trimright [read $file] \n] \n]
+set title [string range [lindex [split [read $file] \n] 0] 2 end]
 close $file
-set title [string range [lindex $lines 0] 2 end]
 set text "# $title of $top, generated from the final layout by flow/view_constraints.tcl\n"
 append text "# The clocks are propagated through the block's own trees. Port delays count from the mean\n"
 append text "# arrival of their clock at the block's registers, which the block's own constraints measure when\n"
@@ -125,28 +159,7 @@ dict for {name item} $reference {
     lassign $item pin means
     append text "#   $name [join $means { / }] ps, $pin\n"
 }
-set statement {}
-foreach line [lrange $lines 1 end] {
-    if {$statement eq "" && [regexp {^\s*(#.*)?$} $line]} {
-        append text $line\n
-        continue
-    }
-    append statement $line\n
-    if {![info complete $statement]} {
-        continue
-    }
-    if {![regexp {^\s*source\s} $statement]} {
-        set written {}
-        $replay eval $statement
-        foreach command $written {
-            append text $command\n
-        }
-    }
-    set statement {}
-}
-if {$statement ne ""} {
-    error "$block_sdc ends inside a statement"
-}
+append text [replay_file $block_sdc]
 interp delete $replay
 
 # Write the file
