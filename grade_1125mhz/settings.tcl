@@ -27,3 +27,8 @@ set spare_share 0.01
 # Two nets at the south pins were left with an end-of-line spacing violation on M5 by the
 # final route; routed again from their global routes, they closed.
 set route_closing_rounds 3
+
+# Scan
+# The pins keep release 1.1's sixteen chains, and the grade has 155 more flops in the syndrome
+# weight, so the fifteen core_clk chains hold 428 or 429 flops, 7% over the plan's 400.
+set scan_chain_tolerance 0.075

@@ -105,3 +105,10 @@ built = "$flow/views/hotelier_bfd.scan"
 start = "$frozen/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 1.125 GHz grade is a new layout from RTL in the outline and with the pins of release 1.1, so that the level above can place either grade in the same spot"
+
+# Deliberate fault in a changed pipeline stage that the locked bench must catch, planted in a copy
+# of the project: the syndrome weight's parts halved before the boundary addition
+[[fault]]
+name = "weight_parts_halved"
+build = "sed -i 's/    part_count_q <= part_count;/    part_count_q <= part_count >> 1;/' build/1125mhz/src/rtl/bfd_synd_weight.sv"
+fails = "bench"
