@@ -200,6 +200,10 @@ two counts are given):
    * - 13 um under the lanes
      - ``t31_gap13_s1``, ``t32_gap13_s3``
      - 3, 4
+   * - the lanes' logic beyond ``region_glue`` (1,597 gates) in a region under the lane band,
+       with the spare cells
+     - ``e_flip_s1``, ``e_flip_s3``
+     - 1, 11
    * - global routing without timing weights
      - ``t61_crit0_s1``, ``t62_crit0_s3``
      - 2, 3 (no change)
