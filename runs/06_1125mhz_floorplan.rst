@@ -2,8 +2,9 @@ Floorplan of the 1.125 GHz grade
 ================================
 
 Run 06 is the floorplan of release 2.0, the 1.125 GHz grade, laid out at
-889 ps from release 1.1's RTL inside release 1.1's outline (core 145.260 x
-103.950 um) and with release 1.1's pins. It starts from run 05, the grade's
+889 ps inside release 1.1's outline (core 145.260 x 103.950 um) and with
+release 1.1's pins, first from release 1.1's RTL and at the end from
+release 2.0's. It starts from run 05, the grade's
 first layout in ``build/1125mhz/flow``, which kept release 1.0's floorplan
 and ended global routing with 153 tracks over the reserve on 146 gcell
 edges. The macro arrangement, the channel widths and the reserves of
@@ -13,7 +14,8 @@ settings, each off for release 1.0, whose values the grade sets in
 
 This is a draft. The layout was built up to the final report, but the
 sign-off was not run, and global routing still ends with 5 tracks over the
-reserve (see `What is left`_).
+reserve with release 1.1's RTL and 9 with release 2.0's (see `What is
+left`_).
 
 Pins
 ----
@@ -244,8 +246,8 @@ these, the last rows of the table, did not lower the count beyond the spread
 of one seed to the next. The edges have free tracks, and detailed routing
 closed without a violation.
 
-Final layout
-------------
+Final layout with release 1.1's RTL
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +281,51 @@ worst setup path at SS runs from the suspect scan's
 ``u_restart.u_scan.suspect_lane[17]`` to decision SRAM 0. The floorplan
 check passes (14 of 14), and the pins equal release 1.1's.
 
+Release 2.0's RTL
+-----------------
+
+The grade's own syndrome weight and register unit then came in with a
+rebase, together with the final stage's closing rounds
+(``route_closing_rounds`` 3). The same floorplan, built with ``make
+grade-layout GRADE_BUILD=build/fp_final2 THREADS=6`` in 7 min 5 s, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - detailed placement
+     - +28.2 ps
+     - -28.5 ps (ideal clocks)
+   * - clock tree
+     - +18.4 ps
+     - +11.9 ps
+   * - global route, before repair
+     - -9.7 ps
+     - +0.4 ps
+   * - global route
+     - +26.1 ps
+     - +12.5 ps
+   * - final, extracted
+     - +38.4 ps
+     - +12.1 ps
+
+::
+
+   [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+
+Six of the nine edges lie over SRAMs with a capacity of 5 to 7 (decision
+SRAM 0's pin column at x 111.15 um, oscillation SRAMs 0, 1 and 3 and the
+channel SRAM column), one at the lane band's west end (19.95, 46.74 um) and
+one at the register file's north edge (68.4, 80.9 um). Detailed routing
+left 3 violations, which the closing rounds of the final stage cleared, so
+the final stage reports ``Router violations: 0``. The layout has 42,612
+cells, 60.9% utilization after global route and 481,806 um of wire, and the
+core_clk tree of 6,506 registers has 39.9 ps of skew at SS. Hold at SS is
++32.1 ps and setup at FF +242.6 ps. The worst setup path at SS ends at the
+suspect scan's ``found_lane_s2[20]``. The pins equal release 1.1's.
+
 Releases 1.0 and 1.1
 --------------------
 
@@ -300,9 +347,10 @@ Both rebuilds ran with the flow scripts of this run, with release
 Left open
 ---------
 
-* Global-route overflow of 5 tracks on 5 edges, as above.
+* Global-route overflow of 5 tracks on 5 edges with release 1.1's RTL and 9
+  on 9 edges with release 2.0's, all over the reserve only.
 * The sign-off of release 2.0 was not run on this layout.
-* The grade's changed syndrome weight and register counters had not landed,
-  so the layout is of release 1.1's RTL.
+* The attempts were judged on release 1.1's RTL. With release 2.0's the
+  overflow rose from 5 to 9 tracks, and no attempt was repeated on it.
 * The trial rows rest on flow changes that were not kept, so they cannot be
   rebuilt from the repository as it stands.
