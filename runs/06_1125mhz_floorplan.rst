@@ -315,7 +315,8 @@ grade-layout GRADE_BUILD=build/fp_final2 THREADS=6`` in 7 min 5 s, gave:
 
    [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
 
-Six of the nine edges lie over SRAMs with a capacity of 5 to 7 (decision
+``06_congestion.png`` is the congestion map of this global route, with the
+overflow edges marked. Six of the nine edges lie over SRAMs with a capacity of 5 to 7 (decision
 SRAM 0's pin column at x 111.15 um, oscillation SRAMs 0, 1 and 3 and the
 channel SRAM column), one at the lane band's west end (19.95, 46.74 um) and
 one at the register file's north edge (68.4, 80.9 um). Detailed routing
@@ -342,7 +343,10 @@ it, and its ``6_final.def`` has the sha256 of ``build/eco/flow/6_final.def``::
    wrote build/fp_eco/flow/6_final.def sha256=1ac3c52fdf6e2fd4ee35298b5aaf7ce7cb3ecccba92048f7a1a5d1beac2a167b
 
 Both rebuilds ran with the flow scripts of this run, with release
-1.0's synthesis run again in ``build/fp_ref``.
+1.0's synthesis run again in ``build/fp_ref``. After the rebase that brought
+in the final stage's closing rounds, release 1.0 was rebuilt once more in
+``build/fp_ref2`` and gave the same sha256 (release 1.1 was not rebuilt
+again).
 
 Left open
 ---------
