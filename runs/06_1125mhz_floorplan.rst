@@ -59,8 +59,8 @@ inverters on the flops' QN outputs and the lanes' adders outside the unit
 modules, so the region patterns did not take them, and the placer filled the
 bands with the regions' own cells at 65% and pushed these gates out. At
 detailed placement of ``build/fp_base`` only 159 of the 848 top-level gates
-that belong to the register file stood inside its band and none of the
-lanes' 496 stood in theirs. 202 of the register file's and 413 of the lanes'
+whose pins join mostly register file cells stood inside its band, and none
+of the 496 that join mostly lane cells stood in the lane band. 202 of the register file's and 413 of the lanes'
 stood below the lane band, so that, for example, a register file row flop
 at y 60 um drove an inverter at y 45 um, and its net crossed the lane band
 twice.
@@ -81,7 +81,7 @@ scan flops leave M2 almost no horizontal tracks. ``lanes_reach_west`` takes
 the lane band west past the register file to the halo of the channel SRAMs
 (x 20.88 um), over the corner, so that this traffic enters it through its
 bottom edge on the vertical layers. ``lanes_density`` at 0.55 gives the lane
-band 12% more height and its flops more of M2. The band ends at y 58.32 um,
+band 18% more height and its flops more of M2. The band ends at y 58.32 um,
 below the upper channel SRAM (58.66 um), and the floorplan stops with an
 error where a band that reaches west would rise beside it. Together they
 gave 2 tracks (seeds 2 to 4 gave 1, 3 and 3).
