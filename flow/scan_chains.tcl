@@ -244,7 +244,9 @@ puts $file "#   mode NAME PORT=VALUE...  the values held on the test ports in th
 puts $file "#   chain INDEX SCAN_IN SCAN_OUT CLOCK EDGE LENGTH PARITY"
 puts $file "#   flop INDEX POSITION INSTANCE LOAD UNLOAD"
 puts $file "#   unscanned INSTANCE CELL CLOCK EDGE"
-puts $file "#   spare INSTANCE CELL CLOCK EDGE"
+if {[llength $spares]} {
+    puts $file "#   spare INSTANCE CELL CLOCK EDGE"
+}
 puts $file "#   memory INSTANCE CELL CLOCK..."
 puts $file "# A chain's flops follow its chain record. Position 0 is the flop whose SI is driven from"
 puts $file "# SCAN_IN, and LENGTH shift edges place the first bit shifted in at position LENGTH-1. A"
@@ -253,8 +255,12 @@ puts $file "# complement. LOAD is 1 where the state is the complement of the bit
 puts $file "# UNLOAD is 1 where SCAN_OUT shows the complement of the state, and PARITY is 1 where a"
 puts $file "# bit leaves SCAN_OUT inverted. The reset synchronizers are unscanned: hold their reset"
 puts $file "# ports high through shift and capture, so that they hold 1. The memories are not scanned"
-puts $file "# either, and their read data at capture comes from the last read during shift. Spare"
-puts $file "# flops drive nothing, have every input but the clock tied, and lie on no chain."
+if {[llength $spares]} {
+    puts $file "# either, and their read data at capture comes from the last read during shift. Spare"
+    puts $file "# flops drive nothing, have every input but the clock tied, and lie on no chain."
+} else {
+    puts $file "# either, and their read data at capture comes from the last read during shift."
+}
 puts $file "design $top"
 foreach {mode values} [list shift $shift capture $capture functional $functional] {
     puts $file "mode $mode [join [lmap {port value} $values { string cat $port = $value }]]"
