@@ -12,10 +12,12 @@ edges. The macro arrangement, the channel widths and the reserves of
 settings, each off for release 1.0, whose values the grade sets in
 ``grade_1125mhz/settings.tcl``.
 
-This is a draft. The layout was built up to the final report, but the
-sign-off was not run, and global routing still ends with 5 tracks over the
-reserve with release 1.1's RTL and 9 with release 2.0's (see `What is
-left`_).
+The release layout of the grade is this floorplan with release 2.0's RTL,
+built by ``make grade-layout`` in ``build/1125mhz`` at commit a9f4768. Its
+final DEF has the same sha256 as those of ``build/fp_final2`` and
+``build/main_a``, built at other thread counts. Global routing ends with
+9 tracks over the reserve (see `What is left`_), and the sign-off passes
+(see `Sign-off of the release layout`_).
 
 Pins
 ----
@@ -348,12 +350,186 @@ in the final stage's closing rounds, release 1.0 was rebuilt once more in
 ``build/fp_ref2`` and gave the same sha256 (release 1.1 was not rebuilt
 again).
 
+Sign-off of the release layout
+------------------------------
+
+``signoff run signoff/hotelier_bfd_1125mhz.toml --record`` on the release
+layout took 16 minutes with 6 jobs and wrote the grade's rows of
+``signoff.csv``:
+
+::
+
+    PASS  frozen       3 of 3 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  slack        42 of 42 items passed, 283 s
+    PASS  rtl          7 of 7 items passed, 452 s
+    PASS  routing      5 of 5 items passed, 563 s
+    PASS  power        4 of 4 items passed, 824 s
+    PASS  drc          3 of 3 items passed, 861 s
+    PASS  ir           2 of 2 items passed, 908 s
+    PASS  mutants      2 of 2 items passed, 966 s
+    figures: synth_cells=34770 die_area_um2=16195 core_area_um2=15100
+      cell_area_um2=6086.9 wire_length_um=4.8181e+05 power_mw=87.788
+      period_ns=0.889 setup_slack_ns=0.051655 hold_slack_ns=0.010832
+    SIGNOFF PASS hotelier_bfd_1125mhz: 30 passed; not applicable: antenna, levels, faults, record
+
+The whole run with the release bars is in the release notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06
+   * - setup at SS, sign-off
+     - +51.7 ps (worst group core_clk)
+   * - hold at FF, sign-off
+     - +10.8 ps
+   * - placed cells, utilization after routing
+     - 42,602, 61.6%
+   * - SLVT share (``make ci-slvt``)
+     - 6.9% of 42,098 cells, spares apart
+   * - wire length
+     - 481,808 um
+   * - clock skew at SS (final report)
+     - 39.9 ps over 6,506 registers
+   * - power at TT, workload test
+     - 87.8 mW (estimate)
+   * - power at TT, restore workload
+     - 87.1 mW (estimate)
+   * - static IR drop, worst rail
+     - 1.84% on the workload test, 1.84% on the restore workload
+
+Worst paths by group
+--------------------
+
+``make paths`` on the release layout (reports in ``06_paths/``), with the
+flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slack
+     - Worst path
+   * - core_clk register to register
+     - +38.4 ps
+     - ``u_lanes.gen_lane[122].u_lane.counter_f[0]`` to ``u_restart.u_scan.found_lane_s2[20]``
+   * - SRAM output to register
+     - +305.0 ps
+     - ``u_dec_mem0`` read data to ``u_unload.dec_data[16]``
+   * - register to SRAM input
+     - +62.8 ps
+     - ``u_restart.u_scan.suspect_lane[15]`` to ``u_osc_mem3`` write data
+   * - cw_* inputs, outputs
+     - +63.9 ps, +96.2 ps
+     - ``cw_data[97]`` to ``u_chan_mem1`` write data, ``u_load.cw_ready`` to ``cw_ready``
+   * - dec_* inputs, outputs
+     - +86.5 ps, +150.2 ps
+     - ``dec_ready`` to ``u_regs.corrected_bits[27]``, ``u_unload.dec_data[17]`` to ``dec_data[17]``
+   * - reg_* inputs, outputs
+     - +1,515.0 ps, +1,669.8 ps
+     - ``reg_req`` to ``u_reg_port.hold_addr[3]``
+   * - max delay core_clk to fab_clk, fab_clk to core_clk
+     - +685.8 ps, +176.8 ps
+     - ``u_reg_port.hold_rdata[16]`` to ``reg_rdata[16]``, ``hold_addr[0]`` to ``hold_rdata[5]``
+   * - hold at FF, func and shift
+     - +12.1 ps
+     - ``u_synd_rf.shadow[208]`` to the SI pin of ``u_synd_rf.rows[208]``
+
+Near-critical endpoints, of 13,760 core_clk endpoints (window 44.5 ps, 5%
+of the period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Within 5%
+     - Within 10%
+     - Within 15%
+     - Endpoints
+     - Worst slack
+   * - I
+     - 0
+     - 0
+     - 15
+     - 85
+     - +108.9 ps
+   * - R
+     - 0
+     - 0
+     - 0
+     - 698
+     - +161.5 ps
+   * - P
+     - 0
+     - 16
+     - 293
+     - 1,082
+     - +70.2 ps
+   * - F
+     - 0
+     - 6
+     - 37
+     - 185
+     - +79.3 ps
+   * - Q
+     - 0
+     - 8
+     - 442
+     - 532
+     - +78.4 ps
+   * - W
+     - 0
+     - 0
+     - 0
+     - 1,024
+     - +187.4 ps
+   * - weight
+     - 0
+     - 43
+     - 164
+     - 384
+     - +55.8 ps
+   * - restart
+     - 8
+     - 90
+     - 136
+     - 1,401
+     - +38.4 ps
+   * - SRAM paths
+     - 0
+     - 48
+     - 233
+     - 1,038
+     - +62.8 ps
+   * - scan
+     - 0
+     - 0
+     - 0
+     - 6,417
+     - +210.7 ps
+   * - other
+     - 0
+     - 25
+     - 70
+     - 647
+     - +55.8 ps
+   * - port paths
+     - 0
+     - 13
+     - 449
+     - 1,039
+     - +63.9 ps
+
+``layout_labeled_2.0.png`` is the labelled picture of the release layout,
+beside ``layout_labeled.png`` of release 1.0. The lane band now reaches
+west over the corner between the channel SRAMs.
+
 Left open
 ---------
 
-* Global-route overflow of 5 tracks on 5 edges with release 1.1's RTL and 9
-  on 9 edges with release 2.0's, all over the reserve only.
-* The sign-off of release 2.0 was not run on this layout.
+* Global-route overflow of 9 tracks on 9 edges with release 2.0's RTL (5
+  with release 1.1's), all over the reserve only.
 * The attempts were judged on release 1.1's RTL. With release 2.0's the
   overflow rose from 5 to 9 tracks, and no attempt was repeated on it.
 * The trial rows rest on flow changes that were not kept, so they cannot be

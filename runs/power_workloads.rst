@@ -134,3 +134,22 @@ Not measured: a workload that reaches the iteration limit or ends stalled
 after all eight trials, other seeds of the restore workload, and glitch
 power, which the check leaves out because its activity comes from a
 simulation without cell delays.
+
+Release 2.0
+-----------
+
+The same two runs were made on the final layout of release 2.0 (run 06)
+at its period of 889 ps, with the grade's configuration:
+
+.. code-block:: sh
+
+   signoff run signoff/hotelier_bfd_1125mhz.toml --only power,ir \
+     -D workload="+test=restore_workload +seed=1" \
+     --out build/power-restores/so_power_2.0 -j 2
+
+The check's own simulation ran ``+test=restore_workload +seed=1
++period_ns=0.889`` and printed the same 24 codewords with 52 errors and the
+same decode cycles as at 941 ps. The restore workload gave 87.1 mW and an
+IR drop of 1.84%, against 87.8 mW and 1.84% for the workload test in the
+whole sign-off of run 06. The workload test is again the higher, and the
+level above budgets 87.8 mW for this grade.

@@ -53,10 +53,31 @@ SRAM macros' typical-only views are estimates.
      - 1 track on 1 gcell edge in the ECO's incremental route
      - 0 router violations, DRC deck clean
      - 40,834 cells, 60.7% utilization, die 16,195 um2
+   * - 05 release 1.1 placed at 889 ps
+     - 4fd7099
+     - placement (twice), and global route of the resynthesized RTL
+     - -25.8 ps (netlist of 1.1), -31.9 ps (RTL of 1.1 at 889 ps), placed
+     - -232.9 ps, -236.1 ps
+     - -28.1 ps (ideal clocks, before the tree)
+     - 153 tracks on 146 gcell edges
+     - not routed
+     - 39,503 and 39,199 cells, 58.4% and 58.2% utilization
+   * - 06 release 2.0, 1.125 GHz grade
+     - a9f4768
+     - routed, final stage, GDS, views, whole sign-off
+     - +51.7 ps (sign-off)
+     - 0
+     - +10.8 ps (sign-off)
+     - 9 tracks on 9 gcell edges, over the reserve only
+     - 0 router violations, DRC deck clean
+     - 42,602 cells, 61.6% utilization, die 16,195 um2
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
-``03_paths/``, ``04_refresh_alert_eco.rst`` with ``04_eco_area.png``,
+``03_paths/``, ``04_refresh_alert_eco.rst`` with ``04_eco_area.png`` and
+``04_paths/``, ``05_placed_at_889ps.rst`` with ``05_paths/``,
+``06_1125mhz_floorplan.rst`` with ``06_congestion.png``, ``06_paths/`` and
+``layout_labeled_2.0.png``,
 ``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own
