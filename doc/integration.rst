@@ -584,3 +584,36 @@ beside those of release 1.0. Take all views of one release together.
   dec_ready gates also enables the new alert counter. The port budgets are
   those of release 1.0 and still met.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.125 GHz grade, built by ``make grade-layout`` into
+``build/1125mhz/flow``, with its views in ``views/2.0/``. It fits the
+spot of release 1.1 unchanged, and a top can take either grade. Take all
+views of one grade together.
+
+* The abstract is byte for byte that of releases 1.0 and 1.1, so the
+  outline, the pins and the pin map above hold for both grades.
+* The timing models and constraints are written for a core_clk period of
+  889 ps. The reference pins of the constraints are
+  ``u_lanes.gen_lane[15].u_lane.counter_p[0]$_DFF_P_/CLK`` for core_clk
+  (mean arrival 167.8 / 121.8 / 97.4 ps at SS / TT / FF) and
+  ``u_reg_port.reg_rdata[21]$_DFFE_PP_/CLK`` for fab_clk (53.9 / 38.9 /
+  31.0 ps). The port budgets are those of release 1.1, so a top built for
+  release 1.1 at 941 ps must be timed again at 889 ps for this grade.
+* The core_clk tree reaches 6,506 registers, the 72 spare flip-flops
+  included, with 39.9 ps of skew at SS in the final report. Its mean
+  arrival at SS is 167.8 ps, against 168.7 ps in release 1.1.
+* The scan description has 6,495 flops on 16 chains and lists the 72 spare
+  flip-flops apart, on no chain. The longest chain holds 429 flops, so a
+  shift at 100 MHz takes 4.29 us, against 4.67 us in release 1.1.
+* Power at TT is 87.8 mW on the workload test at 889 ps and
+  87.1 mW on the restore workload, and the IR drop 1.84% on both, all
+  estimates. Budget the higher power, 87.8 mW, for this grade, against
+  83.8 mW for release 1.1.
+* Setup slack at SS is +51.7 ps and hold slack at FF +10.8 ps (run 06
+  sign-off).
+* The spare cells are named ``spare_<kind>_<n>`` with their ties
+  ``spare_tie_low_<n>`` and ``spare_tie_high_<n>``, for a metal-only change
+  at this level (specification, Spare cells).

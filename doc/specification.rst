@@ -681,17 +681,19 @@ raises ``decide`` exactly in those cycles. Each proof was seen to fail on
 a changed input, as its file notes.
 
 The locked testbench passes all twelve runs of the grade's design
-description (``make bench DESIGN_JSON=grade_1125mhz/design.json``), and its
-logs are line for line those of the same runs on release 1.1's sources,
-with 79 cycles an iteration on the workload run. ``make ci-latency`` gives
-6 cycles from issue to syndrome update, and ``make xcheck`` passes with
-348 core_clk and 80 fab_clk edges checked.
+description at 889 ps in the sign-off of run 06, with 79 cycles an
+iteration on the workload run, and the registers and refresh tests run in
+the order that the verification notes give (Release 2.0 at 889 ps). ``make
+ci-latency`` gives 6 cycles from issue to syndrome update, and ``make
+xcheck`` passes with 348 core_clk and 80 fab_clk edges checked.
 
-Open
-~~~~
+Layout
+~~~~~~
 
-The figures are of placed layouts with ideal clocks. The grade has not
-been taken through the clock tree and routing, and the sign-off has not
-been run on it. The count registers now load in every cycle, which adds
-switching in the weight and in the restart controller's compare; no power
-figure of the grade has been measured.
+Run 06 laid the grade out in release 1.1's outline with its pins. The
+sign-off of run 06 gives setup slack +51.7 ps at SS and hold slack +10.8 ps
+at FF, and the worst setup path in ``make paths`` ends at the suspect
+scan's found-lane bits, with the weight's stages at +55.8 ps or more. The
+count registers load in every cycle, which adds switching in the weight and
+in the restart controller's compare. The grade's power is in the release
+notes.

@@ -284,6 +284,32 @@ copies with a planted fault, named beside its rule in
        in 14 scans. With the patch as drawn it passes, as the proof above
        says it must
 
+Release 2.0 at 889 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-proof`` proves, with sby from a reset and every input free,
+that the grade's register unit is equal to release 1.1's at every output,
+that the grade's weight equals release 1.1's in every cycle two after a
+sample, and that the sequencer, unchanged, raises ``decide`` exactly in
+those cycles, which are the only ones in which the restart controller reads
+the weight. Each proof was seen to fail on a broken input, named in its
+file under ``grade_1125mhz/proof/``.
+
+The locked testbench runs at the grade's period, and its design
+description lists the refresh test ahead of the registers test
+(``+test=refresh,registers +seed=7``). In release 1.1's order the run
+fails at 889 ps on release 1.1's RTL unchanged: the refresh test counts
+REFRESH_ALERTS from 0 without reading it first, and the registers test,
+which writes REFRESH_THRESHOLD among its register-map writes and decodes
+codewords, raises alerts before it. With seed 7 that order raised no alert
+in the registers test at 941 ps and passed, but raised 2 to 6 at 889, 900,
+920, 930 and 950 ps, and then failed at the refresh test's first count
+(``REFRESH_ALERTS is 3, 0 alerts were raised`` at 889 ps). Each test
+passes alone at 889 ps, and so does the other order. The failing order is a
+listed miss of the bench. ``make grade-order-miss`` runs it in CI and
+passes only while it fails exactly as listed, and was seen to fail at
+941 ps, where the run passes.
+
 Other checks
 ------------
 
