@@ -1,6 +1,239 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.125 GHz grade of the decoder: the function, register
+map and ports of release 1.1 with a core clock of 889 ps at the slow
+corner, laid out again from RTL in the outline and with the pins and pin
+order of release 1.1, so that the level above can place either grade in
+the same spot. It is run 06, built by ``make grade-layout`` into
+``build/1125mhz`` from release 1.1's sources with the grade's own modules
+in ``grade_1125mhz/rtl/``, and signed off under
+``signoff/hotelier_bfd_1125mhz.toml``, which includes the grade's locked
+limits. ``signoff run
+signoff/hotelier_bfd_1125mhz.toml --release`` on commit a9f4768 gave
+SIGNOFF PASS with 32 checks passed and nothing open (antenna and levels not
+applicable, as for the other releases).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Run 05 placed release 1.1 at 889 ps and found one failing stage, the
+  syndrome weight's first count stage (-25.8 ps for release 1.1's netlist,
+  -31.9 ps resynthesized). The weight now counts 64 groups of 16 bits and
+  adds them into 8 parts, with both count registers loaded in every cycle,
+  and keeps its latency: placed, its stages have +42.8, +48.1 and +59.4 ps
+  (specification, Release 2.0). ``make grade-proof`` proves it equal to
+  release 1.1's weight in every cycle that the restart controller reads.
+* The status counters take dec_ready only as their enable, no longer in
+  their carry chains, which the review of release 1.1 asked for. The path
+  from dec_ready had +6.7 ps at 941 ps in the ECO layout of release 1.1 and
+  has +86.5 ps at 889 ps here (``make paths``). The counters and IRQ_STATUS
+  still update in the cycle of the status beat, proved by ``make
+  grade-proof`` against release 1.1's register unit.
+* The floorplan keeps release 1.0's macro arrangement and adds three
+  settings of the grade (run 06): the pins come from a table of release
+  1.1's pins, the top-level gates that only the lanes or the register file
+  drive join their regions, and the lane band reaches west over the free
+  corner at 55% density. Global-route overflow fell from 153 to 9 tracks.
+* About 1% spare cells (432 gates and flip-flops in 36 clusters, named
+  ``spare_<kind>_<n>``) are placed after scan stitching, tied off and kept
+  from repair, for metal-only changes (specification, Spare cells).
+* The final stage routes the nets of the last router violations again,
+  which cleared an end-of-line spacing violation at the south pins.
+* The scan chains are balanced within each clock: 15 core_clk chains of 428
+  or 429 flops and one fab_clk chain of 63, against chain 14 at 467 in
+  release 1.1. The pins keep sixteen chains, so the grade's chains stand 7%
+  over the plan's 400 flops, and its floorplan check allows 430.
+* The mutant left alive by the clean-clone draw on release 1.1's copy
+  (``u_restart.u_scan.slot_group_s1[8]`` stuck at 0) changes no output:
+  stage S2 reads the counters that stage S1 read a cycle earlier, so the
+  first bit found never lies past position 7. ``make
+  mutant-proof-scan_lane_group``, run again for this release, proved it
+  equivalent after 786 s, and the suspect scan's new unit bench shows the
+  same (verification notes, Surviving mutants).
+* The locked bench's run ``+test=registers,refresh +seed=7`` fails at
+  889 ps on release 1.1's RTL unchanged, because the refresh test counts
+  REFRESH_ALERTS from 0 and the registers test before it raises alerts at
+  this period. The grade runs the two tests in the other order, which
+  passes, and the failing order is a listed miss that ``make
+  grade-order-miss`` holds in CI.
+
+Releases 1.0 and 1.1 still rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flow change of this release is a setting whose default keeps release
+1.0's behaviour, and the grade's values stand in
+``grade_1125mhz/settings.tcl``. ``make signoff`` on a clean clone of 5a5b737,
+whose design, flows, constraints and sign-off configurations are those of
+the release commit, rebuilt all three releases with an empty HOME in
+62 minutes beside other runs: SIGNOFF PASS for release 1.0 (30
+checks, lock not applicable outside the project's shared folder), release
+1.1 (31 checks) and release 2.0 (31 checks), every own check passing on
+each layout, and the GDS, routed netlist and SPEF of releases 1.0 and 1.1
+with the sums listed under their releases and those of release 2.0 listed
+below. CI (``.ci/run`` on a clean clone of the same commit with an empty
+HOME) passed in 31 min 42 s, beside that rebuild and another sign-off on a
+machine with more jobs than cores.
+
+Targets
+~~~~~~~
+
+Each figure names the run or command that gave it. Figures that rest on
+the SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock at SS, 0.63 V, 100 C
+     - 889 ps, setup uncertainty 28 ps, 5% derates, 10% on the SRAMs
+     - setup slack +51.7 ps (estimate)
+     - run 06 sign-off
+   * - Hold at FF
+     - uncertainty 8 ps
+     - +10.8 ps
+     - run 06 sign-off
+   * - Fabric clock
+     - 4.0 ns, setup uncertainty 120 ps
+     - setup +1,515.0 ps, hold +15.8 ps
+     - ``make paths`` on run 06
+   * - Codeword stream
+     - 380 ps in and out
+     - inputs +63.9 ps, outputs +96.2 ps
+     - ``make paths`` on run 06
+   * - Decoded stream
+     - 420 ps in and out
+     - dec_ready +86.5 ps, outputs +150.2 ps
+     - ``make paths`` on run 06
+   * - Register port
+     - 2.0 ns in and out
+     - inputs +1,515.0 ps, outputs +1,669.8 ps
+     - ``make paths`` on run 06
+   * - Clock crossings
+     - one core_clk period
+     - core to fabric +685.8 ps, fabric to core +176.8 ps
+     - ``make paths`` on run 06
+   * - Scan shift
+     - 100 MHz, 3.0 ns port budgets
+     - setup +3.60 ns, hold +10.8 ps; 16 chains, longest 429 flops, 4.29 us
+       a load; capture test passes on 6,495 flops
+     - run 06 sign-off, ``make ci-scan``, ``make scan-capture``
+   * - Outline, pins, pin order
+     - those of release 1.1, die at most 16,196 um2
+     - die 149.58 x 108.27 um (16,195 um2), pins and pin order unchanged
+     - run 06 sign-off, frozen and goals; ``make check-lef-outline``
+   * - Global route
+     - no overflow
+     - 9 tracks over the reserve on 9 gcell edges (open)
+     - run 06
+   * - Starting utilization
+     - outline of release 1.1
+     - 56.7%, 61.6% after routing
+     - floorplan check, run 06 sign-off
+   * - Spare cells
+     - about 1% of the cells
+     - 432 spare cells and 72 tie cells, none resized or removed
+     - ``make ci-spares``
+   * - SLVT share
+     - at most 28% of cells
+     - 6.9%
+     - ``make ci-slvt CI_STAGE=6_final`` on run 06
+   * - Routing layers
+     - signals on M1 to M7
+     - no signal above M7
+     - run 06 sign-off
+   * - Static IR drop
+     - 3% per rail, 2.0 mW per SRAM
+     - 1.84% on the workload run; 1.84% on the restore workload run
+       (estimates)
+     - run 06 sign-off, ``runs/power_workloads.rst``
+   * - Power at TT
+     - none given
+     - 87.8 mW on the workload run, 87.1 mW on the restore workload
+       run (estimates)
+     - run 06 sign-off, ``runs/power_workloads.rst``
+   * - Issue to syndrome update
+     - at most 7 cycles
+     - 6 cycles
+     - ``make ci-latency`` on the grade's RTL
+   * - Iteration at 128 lanes
+     - at most 79 cycles
+     - 79 cycles
+     - run 06 sign-off, workload run
+   * - Register file region
+     - one region abutting the flip lanes
+     - abuts, all 2,048 storage flops inside
+     - floorplan check on run 06
+   * - Cells
+     - about 50,000
+     - 34,770 synthesized, 42,602 placed
+     - run 06 sign-off
+   * - Testbench
+     - coverage 90%, mutants 26 of 30 and 14 of 20
+     - 100% of lines and branches, mutants 29 of 30 and 19 of 20
+     - run 06 sign-off
+   * - Regression
+     - none given
+     - 192,000 frames on 96 seeds at 889 ps, 26,896 refresh alerts, no
+       mismatch with the model
+     - ``make grade-regress``, ``runs/regression.rst``
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The views of release 2.0 are committed in ``views/2.0/``, each held by a
+[[rebuilt]] entry of the grade's configuration to the one that ``make
+grade-layout`` builds in ``build/1125mhz/flow/views``. Its abstract has the
+pins and outline of release 1.1 (``make check-lef-outline`` compares it
+with release 1.1's layout). The layout, the routed netlist and the
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``hotelier_bfd.gds``
+     - 80708064
+     - ``51c088ce23dd3d4dd7e02654393423df073f439ab6175c75b4878ba689636196``
+   * - ``hotelier_bfd.v``
+     - 13574403
+     - ``385a51ea0a1b410623ea0fda31bf7e899aa480acbf443867d3da1fed099d4a16``
+   * - ``hotelier_bfd_slow.spef``
+     - 75570122
+     - ``4a245623f4f6664fd6672590e3217a6420d686fd537742aee178a637370059b3``
+   * - ``hotelier_bfd_typical.spef``
+     - 75570130
+     - ``55ad1ec03af0dc286a811a3a1f339709bb0ee819f520fc02e18b9d55e4591ebf``
+   * - ``hotelier_bfd_fast.spef``
+     - 75570266
+     - ``ad917bec5fc24d59115e87a4d99fa5f776e76309426011cc1eabdeb9af60e2b6``
+
+Open and estimated
+~~~~~~~~~~~~~~~~~~
+
+* Global routing ends with 9 tracks over the reserve on 9 gcell edges,
+  most over SRAMs where M6 is the only horizontal layer. Detailed routing
+  closes, and the sign-off's routing and DRC checks pass. About forty
+  floorplan attempts did not beat the spread of 1 to 3 tracks from one
+  placement seed to the next (run 06).
+* The locked bench's registers-first run at 889 ps is a listed miss of the
+  bench, not of the design.
+* The SRAM macros have typical views only, so their paths, the power and
+  the IR drop are estimates. No ATPG tool is installed, so no fault
+  coverage is given.
+* The weight's count registers now load in every cycle, which adds to the
+  power of release 1.1's design at the same period.
+* The chains hold 429 flops, 7% over the plan's 400, because the frozen
+  pins keep sixteen chains.
+
 Release 1.1
 -----------
 

@@ -5,74 +5,78 @@ Hotelier-BFD is the hard-decision LDPC decoder of an enterprise SSD
 controller: a backtracking bit-flip decoder for a fixed quasi-cyclic code of
 9,216 bits (72 block columns, 8 block rows, 128-bit circulants, column weight
 4) that carries 8,192 data bits. It is built as a flat hard macro in ASAP7
-with ten 128 x 64 SRAM macros, 128 flip lanes and a core clock of 941 ps at
-the slow corner.
+with ten 128 x 64 SRAM macros, 128 flip lanes and a core clock of 941 ps or,
+in its faster grade, 889 ps at the slow corner.
 
-Release 1.1 is current ([doc/releases.rst](doc/releases.rst)). It adds the
-refresh alert (REFRESH_THRESHOLD, IRQ_STATUS bit 2 and the REFRESH_ALERTS
-counter, [doc/interface.rst](doc/interface.rst)) by a functional ECO on the
-routed layout of release 1.0: run 04
-([runs/04_refresh_alert_eco.rst](runs/04_refresh_alert_eco.rst)), built by
-`make eco-layout` from the frozen RTL of commit 16a660c and the patches in
-`eco/`, and signed off under its own configuration
-(`signoff/hotelier_bfd_eco.toml`). Release 1.0, run 03, still rebuilds with
-the same sums and signs off under `signoff/hotelier_bfd.toml`. The figures
-below come from run 04, the layout of the ECO flow of commit 050f4b5 with
-its sign-off recorded at commit 5de9752, unless a row says otherwise.
+Two releases are current ([doc/releases.rst](doc/releases.rst)), with the
+same function, register map, ports, outline and pins:
 
-<img src="runs/layout_labeled.png" alt="Layout of the block, with each SRAM macro named by its memory and the lane and register-file regions outlined" width="540">
+| Release | Core clock at SS | Built by | Sign-off configuration | Figures from |
+|---|---|---|---|---|
+| 1.1 | 941 ps (1.0625 GHz) | `make eco-layout`: release 1.0's routed layout with the refresh alert by functional ECO (run 04) | `signoff/hotelier_bfd_eco.toml` | run 04, flow of commit 050f4b5, sign-off recorded at 5de9752 |
+| 2.0 | 889 ps (1.125 GHz) | `make grade-layout`: a new layout from release 1.1's RTL with the grade's modules in `grade_1125mhz/rtl/` (run 06) | `signoff/hotelier_bfd_1125mhz.toml` | run 06, commit a9f4768 |
+
+Release 1.0 (run 03, `signoff/hotelier_bfd.toml`) still rebuilds with the
+same sums and signs off. It lacks the refresh alert.
+
+<img src="runs/layout_labeled_2.0.png" alt="Layout of release 2.0, with each SRAM macro named by its memory and the lane and register-file regions outlined" width="540">
 
 Targets
 -------
 
-Sign-off figures are from the sign-off of run 04 with the ECO
-configuration. Port and crossing slacks are from `make paths` on run 04
-([runs/04_refresh_alert_eco.rst](runs/04_refresh_alert_eco.rst), Port and
-crossing paths), which reads the flow's own extraction and gives 1 to 8 ps
-less than the sign-off on the paths that both report.
-Figures that rest on the SRAM macros' typical-only views are estimates.
+Sign-off figures are from each release's own sign-off. Port and crossing
+slacks are from `make paths` on the release's layout, which reads the
+flow's own extraction and gives a few ps less than the sign-off on the
+paths that both report. Figures that rest on the SRAM macros'
+typical-only views are estimates.
 
-| Target | Specification | Measured (run 04) | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps, setup uncertainty 28 ps, 5% OCV | setup slack +6.7 ps (estimate), dec_ready to a status counter | sign-off slack |
-| Hold at FF | uncertainty 8 ps | hold slack +9.4 ps | sign-off slack |
-| Fabric clock | 4.0 ns, setup uncertainty 120 ps | setup slack +1,362.6 ps, hold +15.2 ps | `make paths` |
-| Codeword stream | 380 ps in and out | inputs +5.7 ps (cw_valid to the new working threshold; +13.7 ps in the sign-off), outputs +175.4 ps | `make paths`, sign-off slack |
-| Decoded stream | 420 ps in and out | dec_ready +5.5 ps (+6.7 ps in the sign-off), outputs +157.6 ps | `make paths`, sign-off slack |
-| Register port | 2.0 ns in and out | inputs +1,362.6 ps, outputs +1,672.1 ps | `make paths` |
-| Clock crossings | one core_clk period | core to fabric +716.8 ps, fabric to core +146.8 ps | `make paths` |
-| Scan shift | 100 MHz, 3.0 ns port budgets | setup slack +3.60 ns, hold +9.4 ps, 16 chains shift (longest 467 flops) | sign-off slack, `make ci-scan` |
-| Scan capture | every flop captures its next state | 4 patterns, 6,340 flops and 181 outputs compared, no mismatch | `make scan-capture` |
-| Starting utilization | 56% | 56.0% (run 03's floorplan, which the ECO keeps), 60.7% after the ECO | floorplan check, sign-off placement |
-| Outline | about 1.4:1, die at most 16,196 um2 | die 149.58 x 108.27 um (16,195 um2), unchanged by the ECO | sign-off placement, frozen |
-| SLVT share | at most 28% of cells | 8.1% | `make ci-slvt CI_STAGE=6_final` on run 04 |
-| Routing layers | signals M1 to M7 | no signal above M7 | sign-off routing |
-| Static IR drop | 3% per rail, 2.0 mW per SRAM | 1.76% at 83.8 mW on the workload run; release 1.0 also 1.76% on the restore workload run (83.0 mW); estimates | sign-off ir, [runs/power_workloads.rst](runs/power_workloads.rst) |
-| Issue to syndrome update | at most 7 cycles | 6 cycles | `make ci-latency` on the patched RTL |
-| Iteration at 128 lanes | at most 79 cycles | 79 cycles | workload run, `FIGURE iteration_cycles` |
-| Cells | about 50,000 | 34,724 synthesized, 40,834 placed | sign-off size, placement |
-| SRAM macros | ten, 128 x 64 | ten | sign-off macros |
-| Register file region | abutting the lanes | unchanged by the ECO (no frozen cell moved) | frozen, floorplan check on run 03 |
-| ECO | frozen pins, pin order, outline, placement, clock tree | 687 cells added, 175 removed, 0 moved, 0 resized, 1,334 nets rerouted, all within the ECO's targets | sign-off frozen, goals |
-| Testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% of 566 lines and 223 branches, mutants 29 of 30 and 18 of 20 (run 04) | sign-off coverage, mutants |
-| Regression | | 192,000 frames on 96 seeds of the patched design, 27,095 refresh alerts, no mismatch with the model | `make regress`, [runs/regression.rst](runs/regression.rst) |
-| Global route | no overflow | 60 tracks over the reserve on 60 gcell edges in run 03 (open); the ECO's own route 1 track | [runs/03_closure.rst](runs/03_closure.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.1, 32 checks with the release bars and nothing open (commit 5de9752); release 1.0 SIGNOFF PASS, 31 checks; own checks pass on both layouts | `signoff run --release`, `make signoff` on a clean clone |
+| Target | Specification | Release 1.1 (run 04) | Release 2.0 (run 06) | Source |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, setup uncertainty 28 ps, 5% OCV | 941 ps for 1.1, 889 ps for 2.0 | setup slack +6.7 ps (estimate) | setup slack +51.7 ps (estimate) | sign-off slack |
+| Hold at FF | uncertainty 8 ps | +9.4 ps | +10.8 ps | sign-off slack |
+| Fabric clock | 4.0 ns, setup uncertainty 120 ps | setup +1,362.6 ps, hold +15.2 ps | setup +1,515.0 ps, hold +15.8 ps | `make paths` |
+| Codeword stream | 380 ps in and out | inputs +5.7 ps, outputs +175.4 ps | inputs +63.9 ps, outputs +96.2 ps | `make paths` |
+| Decoded stream | 420 ps in and out | dec_ready +5.5 ps, outputs +157.6 ps | dec_ready +86.5 ps, outputs +150.2 ps | `make paths` |
+| Register port | 2.0 ns in and out | inputs +1,362.6 ps, outputs +1,672.1 ps | inputs +1,515.0 ps, outputs +1,669.8 ps | `make paths` |
+| Clock crossings | one core_clk period | core to fabric +716.8 ps, fabric to core +146.8 ps | core to fabric +685.8 ps, fabric to core +176.8 ps | `make paths` |
+| Scan shift | 100 MHz, 3.0 ns port budgets | setup +3.60 ns; 16 chains, longest 467 flops | setup +3.60 ns; 16 chains, longest 429 flops (4.29 us a load) | sign-off slack, `make ci-scan` |
+| Scan capture | every flop captures its next state | 6,340 flops and 181 outputs, no mismatch | 6,495 flops and 181 outputs, no mismatch | `make scan-capture` |
+| Outline | about 1.4:1, die at most 16,196 um2 | 149.58 x 108.27 um (16,195 um2) | the same, pins and pin order of 1.1 | sign-off placement, frozen |
+| Starting utilization | 56% | 56.0% (release 1.0's floorplan), 60.7% after the ECO | 56.7% in 1.1's outline, 61.6% after routing | floorplan check, sign-off placement |
+| SLVT share | at most 28% of cells | 8.1% | 6.9% | `make ci-slvt CI_STAGE=6_final` |
+| Routing layers | signals M1 to M7 | no signal above M7 | no signal above M7 | sign-off routing |
+| Static IR drop | 3% per rail, 2.0 mW per SRAM | 1.76% at 83.8 mW (workload run) | 1.84% at 87.8 mW (workload run), 1.84% at 87.1 mW (restore workload) | sign-off ir, [runs/power_workloads.rst](runs/power_workloads.rst) |
+| Issue to syndrome update | at most 7 cycles | 6 cycles | 6 cycles | `make ci-latency` |
+| Iteration at 128 lanes | at most 79 cycles | 79 cycles | 79 cycles | workload run, `FIGURE iteration_cycles` |
+| Cells | about 50,000 | 34,724 synthesized, 40,834 placed | 34,770 synthesized, 42,602 placed, 432 of them spare | sign-off size, placement |
+| SRAM macros | ten, 128 x 64 | ten | ten | sign-off macros |
+| Register file region | abutting the lanes | as in release 1.0 (no frozen cell moved) | abutting, all 2,048 storage flops inside | floorplan check |
+| Testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% of lines and branches, mutants 29 of 30 and 18 of 20 | 100% of lines and branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
+| Regression | | 192,000 frames on 96 seeds, 27,095 refresh alerts, no mismatch | 192,000 frames on 96 seeds at 889 ps, 26,896 refresh alerts, no mismatch | [runs/regression.rst](runs/regression.rst) |
+| Global route | no overflow | 60 tracks over the reserve (run 03, open) | 9 tracks over the reserve on 9 edges (open) | [runs/03_closure.rst](runs/03_closure.rst), [runs/06_1125mhz_floorplan.rst](runs/06_1125mhz_floorplan.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, nothing open (commit 5de9752) | SIGNOFF PASS, 32 checks, nothing open (commit a9f4768) | `signoff run --release`, `make signoff` on a clean clone |
 
-Closed in release 1.1: the refresh alert; the hand-off constraints are
-plain SDC that read no other file; the timing models' reg_req hold error
-(its cause was the timer's joint timing of a gate's inputs); power on a
-restore-heavy workload (83.0 mW, below the workload test's 83.7 mW); the
-rtl check's count of undecided points, which moved with machine speed and
-is now held at 183 by longer time-outs. Open: global routing of run 03 ends
-with 60 tracks over its reserve at the west end of the bands, which
-detailed routing clears. The SRAM macros have typical views only, so every
-figure that rests on them is an estimate. No ATPG tool is installed, so no
-fault coverage is given. One sequencer mutant (sched_kill_stop) is neither killed nor proved unobservable, as [doc/verification.rst](doc/verification.rst) explains.
+Closed in release 2.0: the 1.125 GHz grade itself, in release 1.1's
+outline and pins; the status counters no longer take dec_ready into their
+carry chains; the scan chains are balanced within each clock (429 flops
+at most, against 467 in release 1.1); spare cells for metal-only changes;
+the port and crossing figures of release 1.1 now come from its own layout
+(run 04); the suspect scan mutant that a clean-clone draw left alive is
+proved unobservable. Open: global routing ends with 9 tracks over its
+reserve in release 2.0 and 60 in release 1.0, which detailed routing
+clears. The locked bench's run of the registers test ahead of the refresh
+test fails at 889 ps, because the refresh test counts alerts from 0 after
+the registers test has raised some; the grade runs them in the other order,
+and the failing order is a listed miss ([doc/verification.rst](doc/verification.rst)).
+The SRAM macros have typical views only, so every figure that rests on
+them is an estimate. No ATPG tool is installed, so no fault coverage is
+given. One sequencer mutant (sched_kill_stop) is neither killed nor proved
+unobservable.
 
 There is one level, so no flat timing across a hierarchy is run. The block
 is one of four in the controller, and its share of the 3% IR-drop limit at
-the level above is given in [doc/integration.rst](doc/integration.rst).
+the level above is given in [doc/integration.rst](doc/integration.rst),
+with what differs between the grades.
 
 RTL freeze
 ----------
@@ -84,6 +88,13 @@ scan flip-flops, is a die of 149.58 x 108.27 um and a core of 145.26 x
 a report, a review or a failing test, written in its commit. The RTL of
 release 1.0 is locked, and the change of release 1.1 stands as a patch in
 `eco/` that make applies to a copy.
+
+The RTL of release 2.0 is release 1.1's with two whole modules of
+`grade_1125mhz/rtl/`, the syndrome weight and the register unit, each
+changed for a path that run 05 or the review of release 1.1 named. It
+was frozen at commit e1a9824, when its placed timing at 889 ps had +42.8 ps
+at the worst endpoint (`build/rtl_f2`, the specification's Release 2.0
+section).
 
 Using the repository
 --------------------
@@ -100,7 +111,9 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make route`, `make final` | clock tree, routing, fill, ECO and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make eco-layout` | release 1.1: the patched copy (`eco-src`), its synthesis, the ECO on the routed layout of release 1.0, and its views in `build/eco/flow` |
-| `make signoff` | both releases from a clean build: the flow, the ECO, the sign-off command on both configurations and the own checks on both layouts |
+| `make grade-layout` | release 2.0: the grade's copy (`grade-src`), its synthesis and layout in `build/1125mhz`, and its views |
+| `make grade-proof`, `grade-benches`, `grade-regress` | release 2.0's proofs against release 1.1, its unit benches, and its regression |
+| `make signoff` | all three releases from a clean build: the flows, the ECO, the sign-off command on each configuration and the own checks on each layout |
 | `make handoff` | copies the views that the level above reads into `views/` |
 | `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the hand-off constraints, the timing models and the pin map against the routed layout |
 | `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
@@ -119,10 +132,11 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `flow/` | the layout stages and their settings |
 | `checks/` | the project's own checks and the CI targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits and the open items |
 | `eco/` | the RTL, model and testbench patches of release 1.1, its design description and make rules |
+| `grade_1125mhz/` | release 2.0: its changed modules, unit benches, proofs, settings, pin table, design description and make rules |
 | `doc/` | specification, interface, design review and integration notes |
-| `views/` | the committed hand-off views of release 1.0, and of release 1.1 in `views/1.1/` |
+| `views/` | the committed hand-off views of release 1.0, of release 1.1 in `views/1.1/` and of release 2.0 in `views/2.0/` |
 | `runs/` | the table of runs, records and pictures |
 
 The documents start at [doc/specification.rst](doc/specification.rst).
