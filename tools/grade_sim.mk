@@ -2,6 +2,8 @@
 
 # Each bench runs in the four-state simulator and in Verilator, built as the sign-off builds its
 # benches. A run passes only with exit status 0 and its pass line, and only then is its log kept.
+# Once the Verilator executable is linked, its sources, objects and precompiled headers (about
+# 145 MB a bench) are deleted, so that CI's build stays within a small disk.
 # $(1) bench name, $(2) top, $(3) sources, $(4) word of the pass line
 define grade_unit_bench
 $(GRADE_BENCH_BUILD)/$(1)/four_state_$(GRADE_BENCH_SEED).log: $(3) tools/grade_sim.mk
@@ -18,6 +20,7 @@ $(GRADE_BENCH_BUILD)/$(1)/verilator/$(2): $(3) tools/grade_sim.mk
 	@verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 		--top-module $(2) --Mdir $$(@D) -o $(2) $(3) > $(GRADE_BENCH_BUILD)/$(1)/verilator_build.log 2>&1 \
 		|| (tail -20 $(GRADE_BENCH_BUILD)/$(1)/verilator_build.log; false)
+	@find $$(@D) -type f ! -name $(2) -delete
 
 $(GRADE_BENCH_BUILD)/$(1)/verilator_$(GRADE_BENCH_SEED).log: $(GRADE_BENCH_BUILD)/$(1)/verilator/$(2)
 	@echo "Running $(2) in Verilator, seed $(GRADE_BENCH_SEED)"
