@@ -137,13 +137,14 @@ $(B)/6_final.%.spef: $(B)/6_final.odb flow/final_report.tcl flow/clock_report.tc
 	@grep -A4 -E '^(Setup|Hold|Clock)' $(B)/6_final_$*.log | grep -v '^--' || true
 
 # Views for the integration of the block
+# The GDS and the parasitics are hard links to the flow's files, which saves 320 MB a layout.
 $(V)/$(TOP).gds: $(B)/6_final.gds
 	@mkdir -p $(@D)
-	cp $< $@
+	ln -f $< $@
 
 $(V)/$(TOP)_%.spef: $(B)/6_final.%.spef
 	@mkdir -p $(@D)
-	cp $< $@
+	ln -f $< $@
 
 $(V)/$(TOP).lef $(V)/$(TOP).v &: $(B)/6_final.odb flow/views.tcl $(COMMON)
 	@mkdir -p $(@D)

@@ -36,13 +36,16 @@ ci-code-table:
 
 # Run the sign-off command on some checks
 # A run passes only with exit status 0, the verdict PARTIAL and no failed check. Its log
-# lies beside its folder, which each run empties.
+# lies beside its folder, which each run empties. Once a run has passed, the simulators' object
+# folders in it (obj/, 60 to 80 MB each) are deleted, so that CI's build stays within a small
+# disk; the reports and logs stay.
 define signoff_partial
 	@mkdir -p $(2)
 	@{ signoff run $(CI_SIGNOFF) $(1) --out $(2) -j $(CI_THREADS); echo $$? > $(2).status; } 2>&1 | tee $(2).log
 	@test "$$(cat $(2).status)" = 0 || { echo "FAIL: sign-off exited with status $$(cat $(2).status)"; false; }
 	@tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL' || { echo "FAIL: the verdict is not SIGNOFF PARTIAL"; false; }
 	@! grep -q '^FAIL ' $(2).log || { echo "FAIL: a check failed"; false; }
+	@find $(2) -depth -type d -name obj -exec rm -rf {} +
 endef
 
 # Function
