@@ -295,20 +295,25 @@ those cycles, which are the only ones in which the restart controller reads
 the weight. Each proof was seen to fail on a broken input, named in its
 file under ``grade_1125mhz/proof/``.
 
-The locked testbench runs at the grade's period, and its design
-description lists the refresh test ahead of the registers test
-(``+test=refresh,registers +seed=7``). In release 1.1's order the run
-fails at 889 ps on release 1.1's RTL unchanged: the refresh test counts
-REFRESH_ALERTS from 0 without reading it first, and the registers test,
-which writes REFRESH_THRESHOLD among its register-map writes and decodes
-codewords, raises alerts before it. With seed 7 that order raised no alert
-in the registers test at 941 ps and passed, but raised 2 to 6 at 889, 900,
-920, 930 and 950 ps, and then failed at the refresh test's first count
-(``REFRESH_ALERTS is 3, 0 alerts were raised`` at 889 ps). Each test
-passes alone at 889 ps, and so does the other order. The failing order is a
-listed miss of the bench. ``make grade-order-miss`` runs it in CI and
-passes only while it fails exactly as listed, and was seen to fail at
-941 ps, where the run passes.
+The locked testbench runs at the grade's period with the runs of release
+1.1's design description, among them ``+test=registers,refresh +seed=7``.
+That run fails at 889 ps on release 1.1's RTL unchanged: the refresh test
+counts REFRESH_ALERTS from 0 without reading it first, and the registers
+test, which writes REFRESH_THRESHOLD among its register-map writes and
+decodes codewords, raises alerts before it. With seed 7 the registers test
+raised no alert at 941 ps, and the run passed, but raised 2 to 6 at 889,
+900, 920, 930 and 950 ps, and the run then failed at the refresh test's
+first count (``REFRESH_ALERTS is 3, 0 alerts were raised`` at 889 ps). The
+registers test itself passes in that run, and each test passes alone at
+889 ps, so the miss lies in the refresh test's zero start count. The run stays in the grade's design
+description, and its bench item stands open in ``signoff/pending``, so the
+grade's sign-off is SIGNOFF OPEN with that one item. ``make
+grade-order-miss`` runs in CI and passes only while the run fails exactly
+as listed (it was seen to fail at 941 ps, where the run passes) and while
+the two tests pass in the other order, so that the refresh test is seen
+whole at 889 ps. The sign-off of commit a9f4768 ran the other order in the
+grade's design description in place of the failing run; that swap is
+undone, and the failing run is listed instead.
 
 Other checks
 ------------

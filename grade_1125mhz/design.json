@@ -71,7 +71,7 @@
       "+test=limits +seed=4",
       "+test=backpressure +seed=5",
       "+test=framing +seed=6",
-      "+test=refresh,registers +seed=7",
+      "+test=registers,refresh +seed=7",
       "+test=core_reset +seed=8",
       "+test=fab_reset +seed=9 +core_scale=32",
       "+test=reset_length +seed=10",
