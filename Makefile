@@ -68,6 +68,12 @@ $(B)/1_synth.v: $(B)/1_synth.inputs
 	grep -A40 '^unit ' $(B)/1_synth_units.log > $(B)/1_synth_units.txt
 	cat $(B)/1_synth_units.txt
 
+# Each stage saves its database and a DEF of it. FLOW_KEEP_DEFS names the stages whose DEF is
+# kept (all by default); CI keeps only those that a later rule reads, to save about 240 MB, and a
+# rule that wants a deleted DEF stops at the $(B)/%.def rule below.
+FLOW_KEEP_DEFS ?= all
+keep_def = $(if $(filter all $(1),$(FLOW_KEEP_DEFS)),,@rm -f $(B)/$(1).def)
+
 # Layout stages by name, script, previous stage or netlist, and other inputs
 define stage
 $(B)/$(1).inputs: $(3) flow/$(2).tcl $(COMMON) $(FUNC_SDCS) $(4) FORCE
@@ -77,6 +83,7 @@ $(B)/$(1).odb: $(B)/$(1).inputs
 	@echo "Stage $(1)"
 	$$(call PNR_RUN,flow/$(2).tcl) > $(B)/$(1).log 2>&1 || (tail -20 $(B)/$(1).log; false)
 	@grep -A3 -E '^(Setup|Hold|Utilization|Threshold|Scan|Chain|Swapped|Core|Pins|Region|Macros|Router|Took|Cells)' $(B)/$(1).log || true
+	$$(call keep_def,$(1))
 endef
 
 ifeq ($(FLOW_KIND),eco)
@@ -106,6 +113,7 @@ $(B)/6_1_eco.odb: $(B)/6_1_eco.inputs
 	SHIFT_SDC=$(B)/shift_eco.sdc $(call PNR_RUN,flow/eco_shift.tcl) > $(B)/6_1_eco.log 2>&1 \
 	    || (tail -20 $(B)/6_1_eco.log; false)
 	@grep -A3 -E '^(Router|Cells)' $(B)/6_1_eco.log || true
+	$(call keep_def,6_1_eco)
 
 $(eval $(call stage,6_final,eco,$(B)/6_1_eco.odb))
 endif
