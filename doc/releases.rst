@@ -12,10 +12,23 @@ the same spot. It is run 06, built by ``make grade-layout`` into
 ``build/1125mhz`` from release 1.1's sources with the grade's own modules
 in ``grade_1125mhz/rtl/``, and signed off under
 ``signoff/hotelier_bfd_1125mhz.toml``, which includes the grade's locked
-limits. ``signoff run
-signoff/hotelier_bfd_1125mhz.toml --release`` on commit a9f4768 gave
-SIGNOFF PASS with 32 checks passed and nothing open (antenna and levels not
-applicable, as for the other releases).
+limits.
+
+``signoff run signoff/hotelier_bfd_1125mhz.toml --release`` on commit
+a9f4768 gave SIGNOFF PASS with 32 checks passed and nothing open, but its
+design description ran the locked bench's registers and refresh tests in
+the other order, in place of the run that fails at 889 ps (below). That
+swap is undone from commit 97b767f: the grade runs the locked bench's runs
+of release 1.1 unchanged, and the failing run stands in
+``signoff/pending``. ``signoff run signoff/hotelier_bfd_1125mhz.toml
+--record`` on commit 97b767f with the gate-level row of 80c3ea2 (the same
+layout, rebuilt here to the same sums) gave SIGNOFF OPEN: 27 checks passed;
+open bench, coverage, mutants and gatesim, each only for that run; antenna
+and levels not applicable, and record written. The variant
+``refresh_first`` (``make grade-signoff-run``) passed design, bench,
+gatesim (24 of 24 items), coverage and mutants. Release 2.0 is therefore
+not signed off with the release bars while the locked bench's run stands
+open; every figure below is unchanged, and so are its hand-off files.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -57,9 +70,12 @@ What changed and why
 * The locked bench's run ``+test=registers,refresh +seed=7`` fails at
   889 ps on release 1.1's RTL unchanged, because the refresh test counts
   REFRESH_ALERTS from 0 and the registers test before it raises alerts at
-  this period. The grade runs the two tests in the other order, which
-  passes, and the failing order is a listed miss that ``make
-  grade-order-miss`` holds in CI.
+  this period. The run stays in the grade's design description and stands
+  open in ``signoff/pending`` with the coverage, mutant and gate-level
+  items that it stops; ``make grade-order-miss`` holds the miss in CI, and
+  the variant ``refresh_first`` of the configuration passes those checks
+  with the two tests in the other order (verification notes, Release 2.0
+  at 889 ps).
 
 Releases 1.0 and 1.1 still rebuild
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,8 +192,9 @@ the SRAM macros' typical-only views are estimates.
      - run 06 sign-off
    * - Testbench
      - coverage 90%, mutants 26 of 30 and 14 of 20
-     - 100% of lines and branches, mutants 29 of 30 and 19 of 20
-     - run 06 sign-off
+     - 100% of 558 lines and 215 branches, mutants 29 of 30 and 19 of 20,
+       on the variant refresh_first; open with the locked bench's runs
+     - run 06 sign-off, both variants
    * - Regression
      - none given
      - 192,000 frames on 96 seeds at 889 ps, 26,896 refresh alerts, no
@@ -224,8 +241,13 @@ Open and estimated
   closes, and the sign-off's routing and DRC checks pass. About forty
   floorplan attempts did not beat the spread of 1 to 3 tracks from one
   placement seed to the next (run 06).
-* The locked bench's registers-first run at 889 ps is a listed miss of the
-  bench, not of the design.
+* The locked bench's run ``+test=registers,refresh +seed=7`` fails at
+  889 ps and stands open in ``signoff/pending``, so the grade's sign-off is
+  SIGNOFF OPEN and not PASS. The miss lies in the bench's zero start count,
+  not in the design, and the locked bench cannot be changed here.
+* The global-route overflow stands in ``signoff/pending`` as the
+  project's own row. The attempts were judged on release 1.1's RTL; none
+  was repeated on release 2.0's.
 * The SRAM macros have typical views only, so their paths, the power and
   the IR drop are estimates. No ATPG tool is installed, so no fault
   coverage is given.

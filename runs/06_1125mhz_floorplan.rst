@@ -373,7 +373,41 @@ layout took 16 minutes with 6 jobs and wrote the grade's rows of
       period_ns=0.889 setup_slack_ns=0.051655 hold_slack_ns=0.010832
     SIGNOFF PASS hotelier_bfd_1125mhz: 30 passed; not applicable: antenna, levels, faults, record
 
-The whole run with the release bars is in the release notes.
+The whole run with the release bars is in the release notes. That run's
+design description ran the registers and refresh tests in the other order
+in place of the locked bench's run that fails at 889 ps. With the locked
+bench's runs restored (commit 97b767f, the gate-level row of 80c3ea2), the
+same layout, rebuilt to the same sums, gave with ``signoff run
+signoff/hotelier_bfd_1125mhz.toml --record`` (configuration variant
+``locked_runs``, 6 jobs beside a CI run):
+
+::
+
+    OPEN  coverage     1 of 2 items passed, 115 s
+    OPEN  bench        15 of 16 items passed, 142 s
+    OPEN  mutants      0 of 1 items passed, 169 s
+    OPEN  gatesim      22 of 24 items passed, 405 s
+    PASS  drc          3 of 3 items passed, 434 s
+    PASS  power        4 of 4 items passed, 449 s
+    PASS  ir           2 of 2 items passed, 506 s
+    PASS  faults       1 of 1 items passed, 166 s
+    SIGNOFF OPEN hotelier_bfd_1125mhz-locked_runs (not signed off): 27 passed;
+      open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, record
+
+and on the variant ``refresh_first`` (``--only
+design,bench,gatesim,coverage,mutants``):
+
+::
+
+    PASS  design       14 of 14 items passed, 22 s
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 83 s
+    PASS  gatesim      24 of 24 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 193 s
+    SIGNOFF PARTIAL hotelier_bfd_1125mhz-refresh_first (not signed off): 5 passed
+
+Each open item is the run ``test=registers,refresh,seed=7`` alone, listed
+in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
