@@ -614,6 +614,11 @@ views of one grade together.
   83.8 mW for release 1.1.
 * Setup slack at SS is +51.7 ps and hold slack at FF +10.8 ps (run 06
   sign-off).
+* The grade's sign-off is SIGNOFF OPEN, not PASS: the locked testbench's
+  run ``+test=registers,refresh +seed=7`` fails at 889 ps on the bench's
+  own count of refresh alerts, and stands open in ``signoff/pending`` with
+  the coverage, mutant and gate-level items that it stops. Every layout,
+  timing, power and hand-off check passes (release notes, Release 2.0).
 * The spare cells are named ``spare_<kind>_<n>`` with their ties
   ``spare_tie_low_<n>`` and ``spare_tie_high_<n>``, for a metal-only change
   at this level (specification, Spare cells).

@@ -680,10 +680,12 @@ sched_decide proves that the sequencer, which the grade does not change,
 raises ``decide`` exactly in those cycles. Each proof was seen to fail on
 a changed input, as its file notes.
 
-The locked testbench passes all twelve runs of the grade's design
-description at 889 ps in the sign-off of run 06, with 79 cycles an
-iteration on the workload run, and the registers and refresh tests run in
-the order that the verification notes give (Release 2.0 at 889 ps). ``make
+The locked testbench passes eleven of the twelve runs of the grade's
+design description at 889 ps in the sign-off of run 06, with 79 cycles an
+iteration on the workload run. The run ``+test=registers,refresh +seed=7``
+fails on the refresh test's own zero start count and stands open; with the
+two tests in the other order it passes (verification notes, Release 2.0 at
+889 ps). ``make
 ci-latency`` gives 6 cycles from issue to syndrome update, and ``make
 xcheck`` passes with 348 core_clk and 80 fab_clk edges checked.
 
