@@ -94,6 +94,16 @@ below. CI (``.ci/run`` on a clean clone of the same commit with an empty
 HOME) passed in 31 min 42 s, beside that rebuild and another sign-off on a
 machine with more jobs than cores.
 
+After the locked bench's runs were restored, ``make signoff`` on a clean
+clone of 80c3ea2 with an empty HOME took 63 minutes, partly beside a CI
+run: SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31 checks),
+SIGNOFF OPEN for release 2.0 (27 checks passed, bench, coverage, mutants
+and gatesim open for the one listed run) with the variant refresh_first
+passing its five checks, lock not applicable outside the project's shared
+folder, every own check passing on each layout, and the GDS, routed netlist
+and SPEF of all three releases with the sums of these notes. CI on a clean
+clone of the same commit passed in 28 min 9 s beside it.
+
 Targets
 ~~~~~~~
 

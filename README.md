@@ -117,7 +117,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make eco-layout` | release 1.1: the patched copy (`eco-src`), its synthesis, the ECO on the routed layout of release 1.0, and its views in `build/eco/flow` |
 | `make grade-layout` | release 2.0: the grade's copy (`grade-src`), its synthesis and layout in `build/1125mhz`, and its views |
 | `make grade-proof`, `grade-benches`, `grade-regress` | release 2.0's proofs against release 1.1, its unit benches, and its regression |
-| `make signoff` | all three releases from a clean build: the flows, the ECO, the sign-off command on each configuration and the own checks on each layout |
+| `make signoff` | all three releases from a clean build: the flows, the ECO, the sign-off command on each configuration (and on release 2.0's variant refresh_first) and the own checks on each layout; on a clean clone of 80c3ea2, 63 minutes, with PASS for 1.0 and 1.1, OPEN for 2.0 as listed, and every sum of [doc/releases.rst](doc/releases.rst) |
 | `make handoff` | copies the views that the level above reads into `views/` |
 | `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the hand-off constraints, the timing models and the pin map against the routed layout |
 | `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
@@ -125,6 +125,16 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make regress` | the testbench over 96 seeds of 2,000 frames against the reference model |
 | `make mutant-proofs` | equivalence proofs of the mutants that no test can show |
 | `make pictures` | the pictures in runs/, scaled with ImageMagick |
+
+`.ci/run` installs what the checks use, checks that the design tools are
+installed, and runs `make ci` with an empty HOME. On a clean clone of
+commit 80c3ea2 it passed in 28 min 9 s beside a `make signoff` run, and
+its build reached 1.33 GB at most (sampled every 15 s): each sign-off
+run's simulator objects are deleted once it has passed, the unit benches
+keep only their executables, the views of the GDS and parasitics are hard
+links, and CI keeps only the stage DEFs that its checks read
+(`FLOW_KEEP_DEFS`). Before these changes the same build reached 3.0 GB,
+and a CI run stopped on a full disk.
 
 | Folder | Content |
 |---|---|
