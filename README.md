@@ -53,7 +53,7 @@ typical-only views are estimates.
 | Register file region | abutting the lanes | as in release 1.0 (no frozen cell moved) | abutting, all 2,048 storage flops inside | floorplan check |
 | Testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 100% of lines and branches, mutants 29 of 30 and 18 of 20 | 100% of lines and branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
 | Regression | | 192,000 frames on 96 seeds, 27,095 refresh alerts, no mismatch | 192,000 frames on 96 seeds at 889 ps, 26,896 refresh alerts, no mismatch | [runs/regression.rst](runs/regression.rst) |
-| Global route | no overflow | 60 tracks over the reserve (run 03, open) | 9 tracks over the reserve on 9 edges (open, `signoff/pending`) | [runs/03_closure.rst](runs/03_closure.rst), [runs/06_1125mhz_floorplan.rst](runs/06_1125mhz_floorplan.rst) |
+| Global route | no overflow | 60 tracks over the reserve (run 03, open, `signoff/pending`) | 9 tracks over the reserve on 9 edges (open, `signoff/pending`) | [runs/03_closure.rst](runs/03_closure.rst), [runs/06_1125mhz_floorplan.rst](runs/06_1125mhz_floorplan.rst) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, nothing open (commit 5de9752) | SIGNOFF OPEN: 27 checks pass; bench, gatesim, coverage and mutants open for the locked bench's run registers,refresh with seed 7 alone, and passing on the variant refresh_first (commit 97b767f) | `signoff run --release`, `make signoff` on a clean clone |
 
 Closed in release 2.0: the 1.125 GHz grade itself, in release 1.1's
@@ -62,16 +62,18 @@ carry chains; the scan chains are balanced within each clock (429 flops
 at most, against 467 in release 1.1); spare cells for metal-only changes;
 the port and crossing figures of release 1.1 now come from its own layout
 (run 04); the suspect scan mutant that a clean-clone draw left alive is
-proved unobservable. Open, each with its row in
-[signoff/pending](signoff/pending): the locked bench's run
-`+test=registers,refresh +seed=7` fails at 889 ps, because the refresh test
-counts alerts from 0 after the registers test has raised some, so release
-2.0's sign-off is SIGNOFF OPEN and not PASS; the run stays in the grade's
-design description, and a variant of its configuration with the two tests
-in the other order passes the checks that the run stops
+proved unobservable.
+
+Open items stand in [signoff/pending](signoff/pending), each with its
+figure. The locked bench's run `+test=registers,refresh +seed=7` fails at
+889 ps, because the refresh test counts alerts from 0 after the registers
+test has raised some. The run stays in the grade's design description, so
+release 2.0's sign-off is SIGNOFF OPEN and release 2.0 is not signed off.
+A variant of its configuration with the two tests in the other order
+passes the checks that the run stops
 ([doc/verification.rst](doc/verification.rst)). Global routing ends with
-9 tracks over its reserve in release 2.0 (60 in release 1.0), which
-detailed routing clears.
+9 tracks over its reserve in release 2.0 (60 in releases 1.0 and 1.1),
+which detailed routing clears.
 The SRAM macros have typical views only, so every figure that rests on
 them is an estimate. No ATPG tool is installed, so no fault coverage is
 given. One sequencer mutant (sched_kill_stop) is neither killed nor proved
