@@ -313,17 +313,18 @@ coverage and mutant checks need every run to pass, and the gate-level
 check runs it on both netlists, where it fails in the same way from every
 start. The grade's sign-off (configuration variant ``locked_runs``, the
 default) is therefore SIGNOFF OPEN with those four checks open and every
-other check passing. The variant ``refresh_first`` of the same
+other applicable check passing. The variant ``refresh_first`` of the same
 configuration reads a copy of the design description, made by make, with
 the two tests of that run in the other order; on it the design, bench,
 gate-level, coverage and mutant checks pass (``make grade-signoff-run``,
 and the checks that need no layout in ``make ci-grade``). The pending rows
-name the variant ``locked_runs`` alone and do not apply to the other. ``make grade-order-miss`` runs in CI and
-passes only while the run fails exactly as listed (it was seen to fail at
-941 ps, where the run passes) and while the two tests pass in the other
-order at 889 ps. The sign-off of commit a9f4768 ran the other order in the
-grade's design description in place of the failing run; that swap is
-undone, and the failing run is listed instead.
+name the variant ``locked_runs`` alone and do not apply to the other.
+``make grade-order-miss`` runs in CI and passes only while the run fails
+exactly as listed (it was seen to fail at 941 ps, where the run passes)
+and while the two tests pass in the other order at 889 ps. The sign-off of
+commit a9f4768 ran the other order in the grade's design description in
+place of the failing run; that swap is undone, and the failing run is
+listed instead.
 
 Other checks
 ------------
