@@ -6,6 +6,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 FLOW_BUILD ?= build/flow
 CI_BUILD := build/ci
 CI_THREADS := 4
+CI_SIGNOFF_JOBS := 8
 CI_SIGNOFF := signoff/hotelier_bfd.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
@@ -41,7 +42,7 @@ ci-code-table:
 # disk; the reports and logs stay.
 define signoff_partial
 	@mkdir -p $(2)
-	@{ signoff run $(CI_SIGNOFF) $(1) --out $(2) -j $(CI_THREADS); echo $$? > $(2).status; } 2>&1 | tee $(2).log
+	@{ signoff run $(CI_SIGNOFF) $(1) --out $(2) -j $(CI_SIGNOFF_JOBS); echo $$? > $(2).status; } 2>&1 | tee $(2).log
 	@test "$$(cat $(2).status)" = 0 || { echo "FAIL: sign-off exited with status $$(cat $(2).status)"; false; }
 	@tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL' || { echo "FAIL: the verdict is not SIGNOFF PARTIAL"; false; }
 	@! grep -q '^FAIL ' $(2).log || { echo "FAIL: a check failed"; false; }
