@@ -130,8 +130,8 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 
 `.ci/run` installs what the checks use, checks that the design tools are
 installed, and runs `make ci` with an empty HOME. On a clean clone of
-commit 80c3ea2 it passed in 28 min 9 s beside a `make signoff` run, and
-its build reached 1.33 GB at most (sampled every 15 s): each sign-off
+commit 3ac15fa it passed in 20 min 45 s, with no other run on the machine,
+and its build reached 1.33 GB at most (sampled every 15 s): each sign-off
 run's simulator objects are deleted once it has passed, the unit benches
 keep only their executables, the views of the GDS and parasitics are hard
 links, and CI keeps only the stage DEFs that its checks read
