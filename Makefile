@@ -53,6 +53,7 @@ endef
 
 include eco/eco.mk
 include grade_1125mhz/grade.mk
+include grade_1125mhz_eco/eco.mk
 
 # Synthesis
 $(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) $(FUNC_SDCS) FORCE

@@ -2,8 +2,11 @@
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?= eco/refresh_alert_rtl.patch eco/refresh_alert_model.patch eco/refresh_alert_tb.patch \
+# The locked patches of release 1.1, then the corrections of the bench that every later copy takes
+ECO_LOCKED_PATCHES := eco/refresh_alert_rtl.patch eco/refresh_alert_model.patch eco/refresh_alert_tb.patch \
 	eco/refresh_alert_wrap_tb.patch
+BENCH_FIXES := tb_fixes/refresh_start_count.patch
+ECO_PATCHES ?= $(ECO_LOCKED_PATCHES) $(BENCH_FIXES)
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv))
 
 .PHONY: eco-src
