@@ -21,7 +21,8 @@
 # checker compares at the macro pins, and those words are rewritten by the next load before they
 # are read again. The top with its register files as logic (set_memory_limit raised, 169,212
 # cells), unchanged netlist against mutated netlist, ended with exit status 2 (INCONCLUSIVE)
-# after 1,106 s.
+# after 1,106 s. It is killed instead by the white-box bench of stop_quiet.mk, which fails on the
+# writes that columns 0 and 1 make after stop (make stop-quiet-mutant).
 MUTANT_BUILD := build/mutproof
 MUTANT_NAMES ?= scan_lane_group sched_sample_drain restart_weight_gate
 MUTANT_UNPROVED := sched_kill_stop
@@ -63,7 +64,7 @@ mutant-proofs:
 	  done; \
 	done; \
 	for name in $(MUTANT_UNPROVED); do \
-	  echo "$$name: not proved, listed as a weakness in doc/verification.rst"; \
+	  echo "$$name: not proved, killed by the white-box bench of make stop-quiet-mutant"; \
 	done; \
 	test -z "$$failed" || { echo "FAIL: no proof for$$failed"; false; }
 

@@ -22,3 +22,5 @@ GDS_MERGE := klayout -zz
 # Pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1)
+
+include tools/stop_quiet.mk
