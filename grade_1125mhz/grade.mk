@@ -48,31 +48,14 @@ grade-groute: grade-src
 grade-layout: grade-src
 	$(MAKE) final views signoff-files $(GRADE_LAYOUT)
 
-# The grade's design description with the refresh test ahead of the registers test
-# The sign-off of the locked bench's runs leaves the bench, gate-level, coverage and mutant checks
-# open, since each needs every run to pass. This copy of the design description runs the two
-# tests of the failing run in the other order, and is named as its own variant of the
-# configuration, so that those checks are measured on the grade whole; the pending rows name the
-# variant locked_runs alone.
-GRADE_REFRESH_FIRST := $(GRADE_BUILD)/design_refresh_first.json
-GRADE_REFRESH_FIRST_VARIANT := -D bench=refresh_first -D design=$(GRADE_REFRESH_FIRST)
-GRADE_REFRESH_FIRST_CHECKS := design,bench,gatesim,coverage,mutants
-$(GRADE_REFRESH_FIRST): $(GRADE_DESIGN)
-	@mkdir -p $(@D)
-	python3 -c 'import sys; s = open(sys.argv[1]).read(); old = "\"+test=registers,refresh +seed=7\""; \
-	    assert s.count(old) == 1, "the run registers,refresh with seed 7 is not in " + sys.argv[1]; \
-	    open(sys.argv[2], "w").write(s.replace(old, "\"+test=refresh,registers +seed=7\""))' $< $@
-
 # Sign-off of release 2.0 and the project's own checks on its layout
 GRADE_OWN := $(GRADE_LAYOUT) CI_BUILD=$(GRADE_BUILD)/ci CAPTURE_BUILD=$(GRADE_BUILD)/capture
 .PHONY: grade-signoff grade-signoff-run grade-own check-lef-outline
 
 grade-signoff: grade-signoff-run grade-own
 
-grade-signoff-run: grade-layout $(GRADE_REFRESH_FIRST)
+grade-signoff-run: grade-layout
 	signoff run signoff/hotelier_bfd_1125mhz.toml --out build/signoff/hotelier_bfd_1125mhz
-	signoff run signoff/hotelier_bfd_1125mhz.toml $(GRADE_REFRESH_FIRST_VARIANT) \
-	    --only $(GRADE_REFRESH_FIRST_CHECKS) --out build/signoff/hotelier_bfd_1125mhz-refresh_first
 
 grade-own: grade-layout
 	$(MAKE) ci-slvt ci-scan ci-spares CI_STAGE=6_final $(GRADE_OWN)
@@ -88,35 +71,91 @@ check-lef-outline: $(V)/$(TOP).lef $(ECO_FLOW)/6_final.def checks/lef_check.py
 	    --tolerance $(LEF_TOLERANCE) --clearance $(LEF_CLEARANCE)
 
 # Function of the grade's copy in continuous integration
-# The locked bench's runs, with the one listed as open, and then the checks that need every run to
-# pass, on the variant with the refresh test first.
-GRADE_CI_LOCKED_CHECKS := lock,design,bench
-GRADE_CI_REFRESH_FIRST_CHECKS := design,bench,coverage,mutants
+GRADE_CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci-grade
-ci-grade: grade-src grade-order-miss grade-benches $(GRADE_REFRESH_FIRST)
-	$(call signoff_partial,--only $(GRADE_CI_LOCKED_CHECKS),$(CI_BUILD)/grade_function)
-	$(call signoff_partial,$(GRADE_REFRESH_FIRST_VARIANT) --only $(GRADE_CI_REFRESH_FIRST_CHECKS),$(CI_BUILD)/grade_function_refresh_first)
+ci-grade: grade-src grade-refresh-evidence grade-refresh-count-faults grade-benches
+	$(call signoff_partial,--only $(GRADE_CI_CHECKS),$(CI_BUILD)/grade_function)
 ci-grade: CI_SIGNOFF := signoff/hotelier_bfd_1125mhz.toml
 
-# The registers test ahead of the refresh test, a listed miss of the grade
-# The grade's design description runs the locked bench's runs of release 1.1 unchanged, and the
-# run +test=registers,refresh +seed=7 fails at 889 ps: the locked refresh test counts
-# REFRESH_ALERTS from 0 without a reading at its start, and at 889 ps the registers test before it
-# raises 3 alerts with seed 7. It stands in signoff/pending. This target passes only while that
-# run fails exactly as listed, so that a change of the miss shows, and while the two tests pass
-# in the other order, so that the refresh test is seen whole at the grade's period. It was seen to
-# fail at 941 ps (GRADE_DESIGN=eco/design.json), where the run passes, and with another count in
-# GRADE_ORDER_MISS, each with "FAIL: the run registers,refresh with seed 7 no longer fails as listed".
-GRADE_ORDER_MISS := REFRESH_ALERTS is 3, 0 alerts were raised
-.PHONY: grade-order-miss
-grade-order-miss: grade-src
-	-$(MAKE) sim DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_BUILD)/order TEST=registers,refresh SEED=7
-	@grep -q 'BENCH FAIL' $(GRADE_BUILD)/order/sim/registers,refresh_7.log \
-	    && grep -q '$(GRADE_ORDER_MISS)' $(GRADE_BUILD)/order/sim/registers,refresh_7.log \
-	    || { echo "FAIL: the run registers,refresh with seed 7 no longer fails as listed"; false; }
-	@echo "LISTED MISS: registers,refresh with seed 7 at 889 ps: $(GRADE_ORDER_MISS)"
-	$(MAKE) sim DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_BUILD)/order TEST=refresh,registers SEED=7
-	@echo "PASS: refresh,registers with seed 7 at 889 ps"
+# Simulation sources of the grade from another copy than the one the design description names
+grade_sim_sources = SIM_RTL="$(subst build/1125mhz/src/,$(1)/,$(GRADE_RTL))" \
+	SIM_BENCH="$(subst build/1125mhz/src/,$(1)/,$(GRADE_BENCH_FILES))"
+
+# Refresh count of the bench, uncorrected and corrected
+# The uncorrected copy takes release 1.1's locked patches alone, so its refresh test counts
+# REFRESH_ALERTS from 0. At 889 ps the registers test ahead of it raises 3 alerts with seed 7, and
+# the run must still fail at the refresh test's first count with the recorded message. The
+# corrected copy must pass that run and the one with the tests in the other order. Seen to fail
+# with GRADE_DESIGN set to a copy of the design description at 941 ps, where the uncorrected run
+# fails with "REFRESH_ALERTS is 1, 0 alerts were raised", with "FAIL: the uncorrected run
+# registers,refresh with seed 7 no longer fails as recorded".
+GRADE_UNCORRECTED := $(GRADE_BUILD)/uncorrected
+GRADE_UNCORRECTED_PATCHES := $(ECO_LOCKED_PATCHES)
+GRADE_ORDER := $(GRADE_BUILD)/order
+GRADE_REFRESH_MISS := REFRESH_ALERTS is 3, 0 alerts were raised
+GRADE_REFRESH_ORDERS := registers,refresh refresh,registers
+.PHONY: grade-refresh-evidence
+grade-refresh-evidence: grade-src
+	@$(MAKE) --no-print-directory grade-src GRADE_BUILD=$(GRADE_UNCORRECTED) ECO_PATCHES="$(GRADE_UNCORRECTED_PATCHES)"
+	@test -f $(GRADE_UNCORRECTED)/src/tb/bfd_tb.sv && ! grep -q refresh_start_count $(GRADE_UNCORRECTED)/src/tb/bfd_tb.sv \
+	    || { echo "FAIL: $(GRADE_UNCORRECTED)/src/tb/bfd_tb.sv is missing or has the corrected start count"; false; }
+
+	@echo "Uncorrected bench, registers,refresh with seed 7"
+	@rm -f $(GRADE_UNCORRECTED)/sim/registers,refresh_7.log
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_UNCORRECTED) \
+	    TEST=registers,refresh SEED=7 $(call grade_sim_sources,$(GRADE_UNCORRECTED)/src) \
+	    > $(GRADE_UNCORRECTED)/registers,refresh_7_make.log 2>&1 || true
+	@log=$(GRADE_UNCORRECTED)/sim/registers,refresh_7.log; \
+	    grep -q 'core_clk 889 ps' $$log && grep -qx 'BENCH FAIL' $$log && grep -q '$(GRADE_REFRESH_MISS)' $$log \
+	    || { echo "FAIL: the uncorrected run registers,refresh with seed 7 no longer fails as recorded"; false; }
+	@echo "FAILS AS RECORDED: uncorrected bench, registers,refresh with seed 7 at 889 ps: $(GRADE_REFRESH_MISS)"
+
+	@mkdir -p $(GRADE_ORDER)
+	@for order in $(GRADE_REFRESH_ORDERS); do \
+	    echo "Corrected bench, $$order with seed 7"; \
+	    rm -f $(GRADE_ORDER)/sim/$${order}_7.log; \
+	    $(MAKE) --no-print-directory sim DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$(GRADE_ORDER) \
+	        TEST=$$order SEED=7 $(call grade_sim_sources,$(GRADE_SRC)) > $(GRADE_ORDER)/$${order}_7_make.log 2>&1 \
+	        || { echo "FAIL: the corrected bench fails $$order with seed 7: $$(tail -1 $(GRADE_ORDER)/sim/$${order}_7.log)"; exit 1; }; \
+	    echo "PASS: corrected bench, $$order with seed 7 at 889 ps, $$(grep -m1 'refresh test starts' $(GRADE_ORDER)/sim/$${order}_7.log | sed 's/^bfd_tb: //')"; \
+	done
+
+# Faults of the refresh count that the corrected bench must catch
+# Each sed script in tb_fixes/ plants one fault in a copy of the grade's register unit: one alert
+# of the refresh test missed in REFRESH_ALERTS, or counted twice. Every fault must fail both orders
+# of the refresh run with seed 7 with a REFRESH_ALERTS error. Seen to fail with a script that only
+# renames a comment, with "FAIL: comment_renamed, registers,refresh: the corrected bench passes".
+GRADE_COUNT_FAULTS := build/fixes/refresh_count_faults
+GRADE_COUNT_FAULT_SCRIPTS := tb_fixes/refresh_alert_missed.sed tb_fixes/refresh_alert_doubled.sed
+.PHONY: grade-refresh-count-faults
+grade-refresh-count-faults: grade-src
+	@failed=""; \
+	for script in $(GRADE_COUNT_FAULT_SCRIPTS); do \
+	    fault=$$(basename $$script .sed); \
+	    folder=$(GRADE_COUNT_FAULTS)/$$fault; \
+	    mkdir -p $$folder; \
+	    sed -f $$script $(GRADE_SRC)/rtl/bfd_regs.sv > $$folder/bfd_regs.sv || exit 1; \
+	    if cmp -s $(GRADE_SRC)/rtl/bfd_regs.sv $$folder/bfd_regs.sv; then \
+	        echo "FAIL: $$script changes nothing in bfd_regs.sv"; exit 1; \
+	    fi; \
+	    for order in $(GRADE_REFRESH_ORDERS); do \
+	        log=$$folder/sim/$${order}_7.log; \
+	        rm -f $$log; \
+	        if $(MAKE) --no-print-directory sim DESIGN_JSON=$(GRADE_DESIGN) BENCH_BUILD=$$folder TEST=$$order SEED=7 \
+	            SIM_RTL="$(subst $(GRADE_SRC)/rtl/bfd_regs.sv,$$folder/bfd_regs.sv,$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_RTL)))" \
+	            SIM_BENCH="$(subst build/1125mhz/src/,$(GRADE_SRC)/,$(GRADE_BENCH_FILES))" \
+	            > $$folder/$${order}_7_make.log 2>&1; then \
+	            failed="$$failed $$fault/$$order"; \
+	            echo "FAIL: $$fault, $$order: the corrected bench passes"; \
+	        elif grep -qx 'BENCH FAIL' $$log && grep -q '^ERROR .*REFRESH_ALERTS' $$log; then \
+	            echo "CAUGHT: $$fault, $$order: $$(grep -m1 '^ERROR .*REFRESH_ALERTS' $$log | sed 's/^ERROR \[[^]]*\] //')"; \
+	        else \
+	            failed="$$failed $$fault/$$order"; \
+	            echo "FAIL: $$fault, $$order: no REFRESH_ALERTS error, $$(tail -1 $$log 2>/dev/null)"; \
+	        fi; \
+	    done; \
+	done; \
+	test -z "$$failed" || { echo "FAIL:$$failed"; false; }
 
 # The copy's files are made by grade-src
 $(GRADE_SRC)/rtl/%.sv $(GRADE_SRC)/tb/%.sv: $(GRADE_SRC)/patched
@@ -133,7 +172,8 @@ GRADE_SCAN_MODULE ?= $(GRADE_SRC)/rtl/bfd_suspect_scan.sv
 GRADE_PACKAGES := $(GRADE_SRC)/rtl/bfd_code_pkg.sv $(GRADE_SRC)/rtl/bfd_pkg.sv
 GRADE_WEIGHT_SOURCES := $(GRADE_PACKAGES) $(GRADE_SRC)/rtl/bfd_adder_tree.sv $(GRADE_WEIGHT_MODULE) \
 	grade_1125mhz/tb/bfd_synd_weight_tb.sv
-GRADE_REGS_SOURCES := $(GRADE_REGS_MODULE) grade_1125mhz/tb/bfd_regs_counters_tb.sv
+GRADE_REGS_BENCH ?= grade_1125mhz/tb/bfd_regs_counters_tb.sv
+GRADE_REGS_SOURCES := $(GRADE_REGS_MODULE) $(GRADE_REGS_BENCH)
 GRADE_SCAN_SOURCES := $(GRADE_PACKAGES) $(GRADE_SRC)/rtl/bfd_first_three.sv $(GRADE_SCAN_MODULE) \
 	grade_1125mhz/tb/bfd_suspect_scan_tb.sv
 GRADE_BENCH_RUNS := four_state verilator

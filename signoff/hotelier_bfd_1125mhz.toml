@@ -1,14 +1,11 @@
 include = "signoff/hotelier_bfd_1125mhz.limits.toml"
-name = "hotelier_bfd_1125mhz-$bench"
-design = "$design"
+design = "grade_1125mhz/design.json"
 
 # Give the tools four times their time-outs, because the rtl check stops its 3,000-conflict
 # proof pass after 120 s and then leaves provable points to the random runs
 patience = 4
 
 [vars]
-bench = "locked_runs"
-design = "grade_1125mhz/design.json"
 flow = "build/1125mhz/flow"
 frozen = "build/eco/flow"
 workload = "test=workload,seed=1"
