@@ -140,8 +140,8 @@ the changed signals, wired as in the top (``tests/mutants/bfd_*_unit.sv``).
 Every other input of the unit is free, so equality at its ports carries over
 to the ports of the top. The figures in the table are from ``make
 mutant-proofs`` at the commit that proved ``sched_sample_drain``. One
-mutant is neither killed nor proved, and remains a weakness of the
-verification.
+mutant is not proved, and a white-box bench of its own kills it instead
+(below the table).
 
 The three are survivors 29, 106 and 107 of the sign-off's mutant check. The
 check counts a mutant as caught only when a run fails, so it still lists
@@ -189,7 +189,9 @@ more in control logic that its own proof finds equal.
        being written returns the old word. The next load rewrites every
        column and counter and clears the syndrome. The iteration count is
        not changed, because ``stop`` never arrives while column 71 is issued
-     - weakness: not proved. The changed words stay in the memories through
+     - killed by the white-box bench ``bfd_stop_quiet_tb`` (``make
+       stop-quiet-mutant``), which sees the writes after every ``stop``.
+       Not proved. The changed words stay in the memories through
        the unload of 65 beats until the next load rewrites them. The
        checker compares the memories at their macro pins, where the writes
        differ, so the unit has to be the whole top with the six register
@@ -224,6 +226,25 @@ twelve runs and six regression seeds of 300 codewords each. The mutants
 acted in every run (other memory writes in 12 to 560 cycles of a run, other
 samples in 154 to 25,970 cycles), and no output differed. That bench is not
 kept in the repository.
+
+``sched_kill_stop`` is killed by a bench of its own,
+``tests/stop_quiet/bfd_stop_quiet_tb.sv``, which checks the rule, given in
+the block specification under Pipeline, that nothing is written from
+``stop`` up to the next codeword's first beat. It reads the restart controller's ``stop``
+inside the top, with the write enables of the two decision and four counter
+register files, and the syndrome register file's write input, registered
+write selects, clear, restore and rows. Any of them active in that window
+fails the run. It sends 192 codewords in six classes of errors and settings,
+with dec_ready low at random and gaps before the next codeword, and checks
+that every frame with results 0 to 2 had exactly one ``stop``. It also fails
+unless at least 8 decodes end with each of the three results, 8 at the first
+boundary and 4 after a restore. ``make stop-quiet`` runs it on the RTL of
+release 1.0 and on release 2.0's copy from ``make grade-src``. Both pass
+with 192 stops, of which 56 corrected, 64 at the iteration limit and 72
+stalled, 64 at the first boundary and 40 after a restore. ``make
+stop-quiet-mutant`` applies ``tests/mutants/sched_kill_stop.patch`` to a
+copy of the RTL and passes only if the bench fails there, which it does with
+1,551 writes in 192 of 192 stops. Both targets are part of ``make ci``.
 
 The mutated netlist that the sign-off's mutant check writes
 (``mutants/mutated.v``, in the runs of release 1.0 and of release 1.1)
@@ -297,34 +318,57 @@ file under ``grade_1125mhz/proof/``.
 
 The locked testbench runs at the grade's period with the runs of release
 1.1's design description, among them ``+test=registers,refresh +seed=7``.
-That run fails at 889 ps on release 1.1's RTL unchanged: the refresh test
-counts REFRESH_ALERTS from 0 without reading it first, and the registers
-test, which writes REFRESH_THRESHOLD among its register-map writes and
-decodes codewords, raises alerts before it. With seed 7 the registers test
-raised no alert at 941 ps, and the run passed, but raised 2 to 6 at 889,
-900, 920, 930 and 950 ps, and the run then failed at the refresh test's
-first count (``REFRESH_ALERTS is 3, 0 alerts were raised`` at 889 ps). The
-registers test itself passes in that run, and each test passes alone at
-889 ps, so the miss lies in the refresh test's zero start count.
+The refresh test of release 1.1's locked bench patch set its count of
+alerts to 0 at its start. At 889 ps the registers test ahead of it raises 3
+alerts with seed 7, so that bench fails the run at the refresh test's first
+count with ``REFRESH_ALERTS is 3, 0 alerts were raised``. Each test passes
+alone on that bench, and the two pass in the other order.
 
-The run stays in the grade's design description. Its bench item stands
-open in ``signoff/pending``, and so do the items that it stops: the
-coverage and mutant checks need every run to pass, and the gate-level
-check runs it on both netlists, where it fails in the same way from every
-start. The grade's sign-off (configuration variant ``locked_runs``, the
-default) is therefore SIGNOFF OPEN with those four checks open and every
-other applicable check passing. The variant ``refresh_first`` of the same
-configuration reads a copy of the design description, made by make, with
-the two tests of that run in the other order; on it the design, bench,
-gate-level, coverage and mutant checks pass (``make grade-signoff-run``,
-and the checks that need no layout in ``make ci-grade``). The pending rows
-name the variant ``locked_runs`` alone and do not apply to the other.
-``make grade-order-miss`` runs in CI and passes only while the run fails
-exactly as listed (it was seen to fail at 941 ps, where the run passes)
-and while the two tests pass in the other order at 889 ps. The sign-off of
-commit a9f4768 ran the other order in the grade's design description in
-place of the failing run; that swap is undone, and the failing run is
-listed instead.
+The count now starts from the register model's value of REFRESH_ALERTS,
+which a read at the start of the refresh test must return. Every later
+check of the test is unchanged. The correction is a bench patch of its own,
+``tb_fixes/refresh_start_count.patch``, applied after the locked patches, so
+the copies of releases 1.1 (``make eco-src``), 2.0 (``make grade-src``) and
+2.1 take it. With it, the grade's run passes at 889 ps with the refresh test
+starting from 3 alerts. In the sign-off run of ``make ci-grade`` (``--only
+lock,design,bench,coverage,mutants`` on
+``signoff/hotelier_bfd_1125mhz.toml``) all 12 runs pass, coverage is 100% of
+558 lines and 215 branches, and 29 of 30 mutants are caught, 19 of 20 in
+control logic. Release 1.1's 12 runs also pass at 941 ps with the corrected
+bench (``signoff run signoff/hotelier_bfd_eco.toml --only design,bench``).
+The gate-level check has not been run with the correction.
+
+Two targets in ``make ci-grade`` test the correction at 889 ps with seed 7.
+``make grade-refresh-evidence`` builds a copy with the locked patches alone
+in ``build/1125mhz/uncorrected`` and passes only while its run
+``registers,refresh`` fails with the message above. The corrected copy must
+then pass ``registers,refresh`` and ``refresh,registers``, where the refresh
+test starts from 3 and from 0 alerts. ``make grade-refresh-count-faults``
+plants two faults in copies of the grade's register unit, each by a sed
+script in ``tb_fixes/``. Both are keyed to the refresh test's alert after
+restores, where REFRESH_THRESHOLD is one above the codeword's corrected
+count, and that is the only alert with this condition in either run. The
+corrected bench catches each fault in both orders at the check of that
+alert:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``registers,refresh``
+     - ``refresh,registers``
+   * - the alert left out of REFRESH_ALERTS (``refresh_alert_missed.sed``)
+     - ``REFRESH_ALERTS is 6, 7 alerts were raised``
+     - ``REFRESH_ALERTS is 3, 4 alerts were raised``
+   * - the alert counted twice (``refresh_alert_doubled.sed``)
+     - ``REFRESH_ALERTS is 8, 7 alerts were raised``
+     - ``REFRESH_ALERTS is 5, 4 alerts were raised``
+
+The alerts that the registers test raises ahead of the refresh test depend
+on the simulator as well as on the period. At 941 ps with seed 7 the
+registers test raises 1 alert in the four-state simulator (``make sim`` with
+``eco/design.json``) and none in the sign-off's runs of release 1.1, so a
+start count seen in one simulator does not hold in the other.
 
 Other checks
 ------------
@@ -656,8 +700,10 @@ with scan_en held at 0 and without judging the clock crossings, which the
 sign-off crossing check covers structurally.
 
 The mutant proofs hold at the ports of their units and rely on the top
-connecting the units' modules as the unit files do. No test or proof covers
-the surviving mutant of the sequencer that removes ``stop`` from ``kill``.
+connecting the units' modules as the unit files do. The surviving mutant of
+the sequencer that removes ``stop`` from ``kill`` is not proved, and since
+no port shows it, only the white-box bench of ``make stop-quiet-mutant``
+catches it.
 Each mutant's patch in ``tests/mutants`` restates it by hand, and that of
 the suspect scan was matched to the sign-off's mutated netlist (see
 Surviving mutants). The variant of it in the lane of the third bit found,
