@@ -14,21 +14,21 @@ hotelier_bfd,setup_slack_ns,0.050455
 hotelier_bfd,synth_cells,34409
 hotelier_bfd,timed_endpoints,27006
 hotelier_bfd,wire_length_um,508214
-hotelier_bfd_1125mhz-locked_runs,bench_cycles,12483
-hotelier_bfd_1125mhz-locked_runs,bench_iteration_cycles,79
-hotelier_bfd_1125mhz-locked_runs,cell_area_um2,6086.9
-hotelier_bfd_1125mhz-locked_runs,core_area_um2,15099.8
-hotelier_bfd_1125mhz-locked_runs,die_area_um2,16195
-hotelier_bfd_1125mhz-locked_runs,excepted_endpoints,500
-hotelier_bfd_1125mhz-locked_runs,exceptions,23
-hotelier_bfd_1125mhz-locked_runs,hold_slack_ns,0.010832
-hotelier_bfd_1125mhz-locked_runs,max_delays_ns,14.889
-hotelier_bfd_1125mhz-locked_runs,period_ns,0.889
-hotelier_bfd_1125mhz-locked_runs,power_mw,87.7883
-hotelier_bfd_1125mhz-locked_runs,setup_slack_ns,0.051655
-hotelier_bfd_1125mhz-locked_runs,synth_cells,34770
-hotelier_bfd_1125mhz-locked_runs,timed_endpoints,27898
-hotelier_bfd_1125mhz-locked_runs,wire_length_um,481808
+hotelier_bfd_1125mhz,bench_cycles,12483
+hotelier_bfd_1125mhz,bench_iteration_cycles,79
+hotelier_bfd_1125mhz,cell_area_um2,6086.9
+hotelier_bfd_1125mhz,core_area_um2,15099.8
+hotelier_bfd_1125mhz,die_area_um2,16195
+hotelier_bfd_1125mhz,excepted_endpoints,500
+hotelier_bfd_1125mhz,exceptions,23
+hotelier_bfd_1125mhz,hold_slack_ns,0.010832
+hotelier_bfd_1125mhz,max_delays_ns,14.889
+hotelier_bfd_1125mhz,period_ns,0.889
+hotelier_bfd_1125mhz,power_mw,87.7883
+hotelier_bfd_1125mhz,setup_slack_ns,0.051655
+hotelier_bfd_1125mhz,synth_cells,34770
+hotelier_bfd_1125mhz,timed_endpoints,27898
+hotelier_bfd_1125mhz,wire_length_um,481808
 hotelier_bfd_eco,bench_cycles,11815
 hotelier_bfd_eco,bench_iteration_cycles,79
 hotelier_bfd_eco,cell_area_um2,5964.5
