@@ -277,12 +277,12 @@ are ignored when written.
      - REFRESH_THRESHOLD
      - read, write
      - 0
-     - 13:0 corrected count that raises the refresh alert, 0 for none (release 1.1)
+     - 13:0 corrected count that raises the refresh alert (release 1.1), 0 for no comparison, and from release 2.1 for no alert at all
    * - 0x08
      - IRQ_STATUS
      - read, write 1 to clear
      - 0
-     - 0 a codeword failed (result 1 or 2), 1 a framing error, 2 refresh alert (release 1.1)
+     - 0 a codeword failed (result 1 or 2), 1 a framing error, 2 refresh alert (release 1.1), never set at a working REFRESH_THRESHOLD of 0 from release 2.1
    * - 0x09
      - IRQ_ENABLE
      - read, write
@@ -322,7 +322,7 @@ are ignored when written.
      - REFRESH_ALERTS
      - read
      - 0
-     - codewords that raised the refresh alert (release 1.1)
+     - codewords that raised the refresh alert (release 1.1), none at a working REFRESH_THRESHOLD of 0 from release 2.1
 
 The counters (0x10 to 0x16) are 32 bits wide and wrap from 0xffffffff to
 0. They are cleared only by a core_clk reset. reg_irq is 1 while any
@@ -338,42 +338,76 @@ Refresh alert
 ~~~~~~~~~~~~~
 
 The refresh alert tells you that a codeword was corrected, but only just,
-so that the page it came from should be refreshed. IRQ_STATUS bit 2 is set
-in the core_clk cycle in which a status beat is transferred, when the
-beat's result is 0 and at least one of these holds:
+so that the page it came from should be refreshed. In release 2.1
+IRQ_STATUS bit 2 is set in the core_clk cycle in which a status beat is
+transferred, when the codeword's working REFRESH_THRESHOLD is not 0, the
+beat's result is 0, and at least one of these holds:
 
 * its restores field is 1 or more,
-* the codeword's working REFRESH_THRESHOLD is not 0, and its corrected field
-  is equal to or greater than that threshold.
+* its corrected field is equal to or greater than the working
+  REFRESH_THRESHOLD.
+
+In releases 1.1 and 2.0 the alert does not need a working
+REFRESH_THRESHOLD other than 0. There a threshold of 0 turns off only the
+comparison with the corrected field, and a codeword corrected after a
+restore raises the alert at any threshold. In release 2.1 a threshold of 0
+turns the alert off, and no status beat then sets bit 2 or counts in
+REFRESH_ALERTS, whatever its restores and corrected fields.
+REFRESH_THRESHOLD resets to 0, so in release 2.1 the alert stays off after
+a core_clk reset until you write a threshold other than 0.
 
 The working REFRESH_THRESHOLD is the value copied at the first beat of the
-codeword, with the rest of the configuration. Results 1, 2 and 3 never set
-bit 2, whatever their fields. REFRESH_ALERTS counts every status beat that
-meets the condition, whether bit 2 was already 1 or not, and is updated in
-the same cycle as the other counters. You clear bit 2 by writing 1 to it.
+codeword, with the rest of the configuration. A write to or from 0 follows
+the rules for configuration during a decode, given below. Results 1, 2 and
+3 never set bit 2, whatever their fields. REFRESH_ALERTS counts every
+status beat that meets the condition, whether bit 2 was already 1 or not,
+and is updated in the same cycle as the other counters. You clear bit 2 by
+writing 1 to it.
 
-.. list-table:: Alert examples with REFRESH_THRESHOLD at 12
+.. list-table:: Alert examples
    :header-rows: 1
 
-   * - Result
+   * - Working REFRESH_THRESHOLD
+     - Result
      - Restores
      - Corrected
-     - Alert
+     - Alert in releases 1.1 and 2.0
+     - Alert in release 2.1
    * - 0
      - 0
-     - 11
+     - 0
+     - any
+     - no
      - no
    * - 0
      - 0
-     - 12
-     - yes
-   * - 0
      - 1
      - 3
      - yes
-   * - 1 or 2
+     - no
+   * - 12
+     - 0
+     - 0
+     - 11
+     - no
+     - no
+   * - 12
+     - 0
+     - 0
+     - 12
+     - yes
+     - yes
+   * - 12
+     - 0
+     - 1
+     - 3
+     - yes
+     - yes
+   * - any
+     - 1 or 2
      - any
      - any
+     - no
      - no
 
 When requests meet

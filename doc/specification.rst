@@ -163,16 +163,102 @@ Refresh alert
 
 Release 1.1 adds the refresh alert. SSD firmware refreshes a NAND page
 before it becomes uncorrectable, and for that it must know which reads were
-corrected only just. A codeword raises the alert when it ends with result 0
-and either needed at least one restore, or has a corrected count that
-reaches REFRESH_THRESHOLD while that register is not 0. The alert sets
-IRQ_STATUS bit 2, which can drive reg_irq, and counts in REFRESH_ALERTS. It
-is taken from the status beat alone and changes nothing in decoding or in
-the output frame. The exact condition and the registers are given in the
-interface description.
+corrected only just. The alert is taken from the status beat and the
+codeword's working REFRESH_THRESHOLD alone, and changes nothing in decoding
+or in the output frame. It sets IRQ_STATUS bit 2, which can drive reg_irq,
+and counts in REFRESH_ALERTS. The registers, the cycle of the update and
+the working copy are given in the interface description.
+
+In releases 1.1 and 2.0 a codeword raises the alert when it ends with
+result 0 and either needed at least one restore, or has a corrected count
+that reaches the working REFRESH_THRESHOLD while that threshold is not 0.
+A threshold of 0 turns off only the comparison, so a codeword corrected
+after a restore still raises the alert, although the register's field
+reads "0 for none".
+
+Release 2.1 makes a working REFRESH_THRESHOLD of 0 turn the alert off. No
+status beat then raises it, whatever its restores and corrected fields.
+With any other threshold the rule of release 1.1 stands unchanged.
+REFRESH_THRESHOLD resets to 0, so the alert is off after a core_clk reset
+until you write a threshold.
+
+.. list-table:: Refresh alert by release
+   :header-rows: 1
+
+   * - Working REFRESH_THRESHOLD
+     - Result
+     - Restores
+     - Corrected
+     - Releases 1.1 and 2.0
+     - Release 2.1
+   * - 0
+     - 0
+     - 0
+     - any
+     - no
+     - no
+   * - 0
+     - 0
+     - 1 or more
+     - any
+     - yes
+     - no
+   * - 12
+     - 0
+     - 0
+     - 11
+     - no
+     - no
+   * - 12
+     - 0
+     - 0
+     - 12 or more
+     - yes
+     - yes
+   * - 12
+     - 0
+     - 1 or more
+     - 0 to 11
+     - yes
+     - yes
+   * - any
+     - 1, 2 or 3
+     - any
+     - any
+     - no
+     - no
 
 Release 1.0 lacks the alert. There registers 0x05 and 0x16 read 0 and
 ignore writes, and IRQ_STATUS and IRQ_ENABLE have bits 1:0 only.
+
+The bench of release 2.1 is release 2.0's with
+``grade_1125mhz_eco/refresh_off_model.patch`` and
+``grade_1125mhz_eco/refresh_off_tb.patch``. The rule changes these of its
+expectations, and no other:
+
+* The reference model's ``refresh_alert()`` gives no alert at a working
+  threshold of 0. The bench's register model takes every alert from it
+  when a status beat is transferred, so the expected IRQ_STATUS bit 2,
+  REFRESH_ALERTS and reg_irq follow the new rule in every test. This
+  reaches codewords corrected after restores while REFRESH_THRESHOLD still
+  holds its reset value, one in each of the runs restarts with seed 2,
+  suspects with seed 11 and suspect_lanes with seed 12, and the
+  regression's frames whose threshold is drawn as 0. The registers test
+  has no alert expectation of its own.
+* In the refresh test, a codeword corrected after restores at
+  REFRESH_THRESHOLD 0 expects IRQ_STATUS bit 2 at 0 and REFRESH_ALERTS
+  unchanged, where release 1.1's bench expected an alert.
+
+The refresh test also gains cases for the rule: a codeword with nothing to
+correct at threshold 0, a second codeword corrected after restores (exactly
+one restore where the first had more, or the reverse) at a threshold above
+its corrected count and at 0, writes to and from 0 that meet the first beat
+of a codeword corrected after restores, writes to and from 0 during its
+decode, which must leave the working copy alone, and that codeword after a
+core_clk reset with the threshold at its reset value. ``make
+grade-eco-old-rule`` runs this bench on release 2.1's copy with release
+2.0's register unit and passes only if the bench fails there on the
+threshold-0 case.
 
 Pipeline
 --------
@@ -222,6 +308,16 @@ At the end of an iteration the last write lands at the edge that ends cycle
 weight and zero detect take two more cycles (``C = 2``), and the next
 iteration's first column is issued in cycle ``t0 + 79``. An iteration
 therefore takes 79 cycles, which is the specification's goal for 128 lanes.
+
+When a boundary ends decoding, the restart controller raises ``stop`` for
+the one cycle after ``decide``. The first column of the next iteration was
+issued in the cycle of ``decide`` and the second is issued in the cycle of
+``stop``, and the sequencer cancels both before stage F. From the cycle in
+which ``stop`` is 1 up to and including the cycle in which the first beat
+of the next codeword is accepted, the working decision and oscillation
+counter memories are not written, and the syndrome register file takes no
+write, clear or restore, so no row of the syndrome changes. The writes of
+the next codeword begin in the cycle after its first beat.
 
 A restore copies the syndrome shadow back in one cycle and the 72 checkpoint
 decision words back in 72 cycles plus the SRAM pipeline. During the first
