@@ -8,7 +8,8 @@ TOP := hotelier_bfd
 THREADS := 8
 FLOW_BUILD ?= build/flow
 # A build of the release 1.1 change sets FLOW_KIND=eco, which reads the patched design and takes the
-# frozen layout through the ECO stages in place of the layout flow.
+# frozen layout through the ECO stages in place of the layout flow. Release 2.1 sets FLOW_KIND=spare,
+# which rewires spare cells in release 2.0's routed layout.
 FLOW_KIND ?= layout
 FLOW_DESIGN ?= $(if $(filter eco,$(FLOW_KIND)),eco/design.json,design.json)
 RTL_FILES ?= $(if $(wildcard $(FLOW_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))'))
@@ -89,6 +90,8 @@ endef
 
 ifeq ($(FLOW_KIND),eco)
 include eco/flow.mk
+else ifeq ($(FLOW_KIND),spare)
+include grade_1125mhz_eco/flow.mk
 else
 $(eval $(call stage,2_1_floorplan,floorplan,$(B)/1_synth.v,flow/power_grid.tcl $(PIN_TABLE)))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(B)/2_1_floorplan.odb))
@@ -202,12 +205,12 @@ $(B)/floorplan_check.log: $(B)/3_2_scan_stitch.odb checks/floorplan_check.tcl $(
 clean:
 	rm -rf $(B)
 
-# Whole sign-off of both releases and the project's own checks on their layouts
+# Whole sign-off of every release and the project's own checks on their layouts
 # The own checks read the final layout in place of the stitched one.
 SIGNOFF_OUT := build/signoff/$(TOP)
 .PHONY: signoff signoff-run signoff-own pictures
 
-signoff: signoff-run signoff-own eco-signoff grade-signoff
+signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff
 
 signoff-run: signoff-files
 	signoff run signoff/hotelier_bfd.toml --out $(SIGNOFF_OUT)

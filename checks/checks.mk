@@ -27,7 +27,7 @@ include tools/sim.mk
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
 .PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff ci-spares
 
-ci: ci-code-table ci-function ci-eco ci-grade ci-flow ci-equiv ci-early ci-own-checks ci-handoff
+ci: ci-code-table stop-quiet stop-quiet-mutant ci-function ci-eco ci-grade ci-grade-eco ci-flow ci-equiv ci-early ci-own-checks ci-handoff
 	@echo "ci: all checks passed"
 
 # Code table
@@ -109,8 +109,11 @@ $(CI_BUILD)/scan/cells.v: checks/cell_models.py
 	@python3 checks/cell_models.py --out $@ $(CI_CELL_MODELS)
 
 # Spare cells of the final layout, held to those of the stitched one
+# A layout after a metal-only change names its frozen layout's stitched DEF and the spares it used.
+CI_SPARES_REFERENCE ?= $(FLOW_BUILD)/3_2_scan_stitch.def
+CI_SPARES_USED ?=
 ci-spares: $(FLOW_BUILD)/6_final.def
-	python3 checks/spare_cells.py $(FLOW_BUILD)/3_2_scan_stitch.def $<
+	python3 checks/spare_cells.py $(CI_SPARES_REFERENCE) $< $(if $(CI_SPARES_USED),--used $(CI_SPARES_USED))
 
 # Hand-off views of the routed layout
 # The flow runs on to the final layout and its views. The committed views must equal the

@@ -11,6 +11,13 @@ placed layout with spare_nand2_3 turned into NAND2x2 and spare_inv_0's input tak
   sed -e 's/spare_nand2_3 NAND2x1/spare_nand2_3 NAND2x2/' -e 's/( spare_inv_0 A )//' 3_3_detail_place.def
 which gives "FAIL: spare_nand2_3 is NAND2x2_ASAP7_75t_R, not NAND2x1_ASAP7_75t_R" and
 "FAIL: net spare_high_0 lost spare_inv_0/A", with exit status 1.
+
+With --used, the named spares are those that a metal-only change has taken: each must have left
+its tie net and have every pin on a net that reaches another cell, and the tie nets must have lost
+exactly their pins. It was seen to fail on release 2.0's final layout with
+  --used spare_nand2_38,spare_inv_38
+which gives "FAIL: spare_nand2_38/A is still on the tie net spare_high_19" and "FAIL: spare_nand2_38/Y
+is on no net", with exit status 1.
 """
 
 import argparse
@@ -21,12 +28,24 @@ import sys
 COMPONENT = re.compile(r"^\s*-\s+(spare_\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 KIND = re.compile(r"^spare_(?:tie_)?([a-z0-9]+)_\d+$")
+# Signal pins of the gates that a change may take
+PIN_NAMES = {
+    "NAND2x1_ASAP7_75t_R": ["A", "B", "Y"],
+    "NOR2x1_ASAP7_75t_R": ["A", "B", "Y"],
+    "INVx1_ASAP7_75t_R": ["A", "Y"],
+    "BUFx2_ASAP7_75t_R": ["A", "Y"],
+    "AOI22x1_ASAP7_75t_R": ["A1", "A2", "B1", "B2", "Y"],
+    "OAI22x1_ASAP7_75t_R": ["A1", "A2", "B1", "B2", "Y"],
+    "XOR2x1_ASAP7_75t_R": ["A", "B", "Y"],
+}
 
 
-def read_spares(path):
-    """Return the spare cells as name: (master, x, y), the tie nets' pins and the database unit."""
+def read_spares(path, used=()):
+    """Return the spare cells as name: (master, x, y), the tie nets' pins, the database unit, and
+    the nets on the pins of the used spares with each net's pin count."""
     cells = {}
     nets = {}
+    used_pins = {}
     units = 1000
     section = None
     statement = ""
@@ -52,22 +71,28 @@ def read_spares(path):
                     statement += line
                 if statement and line.rstrip().endswith(";"):
                     name = statement.split()[1]
+                    head = statement.split("+")[0]
+                    pins = PIN.findall(head)
                     if name.startswith("spare_"):
-                        head = statement.split("+")[0]
-                        nets[name] = {f"{inst}/{pin}" for inst, pin in PIN.findall(head)}
+                        nets[name] = {f"{inst}/{pin}" for inst, pin in pins}
+                    for inst, pin in pins:
+                        if inst in used:
+                            used_pins[f"{inst}/{pin}"] = (name, len(pins))
                     statement = ""
-    return cells, nets, units
+    return cells, nets, units, used_pins
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reference")
     parser.add_argument("layout")
+    parser.add_argument("--used", default="", help="spares that a change has taken, with commas between them")
     arguments = parser.parse_args()
     failures = 0
+    used = [name for name in arguments.used.split(",") if name]
 
-    reference, reference_nets, units = read_spares(arguments.reference)
-    layout, layout_nets, _ = read_spares(arguments.layout)
+    reference, reference_nets, units, _ = read_spares(arguments.reference)
+    layout, layout_nets, _, used_pins = read_spares(arguments.layout, set(used))
     print(f"spare_cells: {len(reference)} spare cells in {arguments.reference}, {len(layout)} in {arguments.layout}")
     if not reference:
         print(f"FAIL: {arguments.reference} has no spare cells")
@@ -84,6 +109,30 @@ def main():
     for name in sorted(set(layout) - set(reference)):
         print(f"FAIL: {name} is new")
         failures += 1
+
+    # Check the used spares
+    for name in used:
+        if name not in reference:
+            print(f"FAIL: {name} is not a spare cell")
+            failures += 1
+            continue
+        for net, pins in sorted(reference_nets.items()):
+            for pin in sorted(pins):
+                if pin.startswith(name + "/"):
+                    reference_nets[net] = reference_nets[net] - {pin}
+                    if pin in layout_nets.get(net, set()):
+                        print(f"FAIL: {pin} is still on the tie net {net}")
+                        failures += 1
+        for pin in sorted(PIN_NAMES.get(layout[name][0], [])) if name in layout else []:
+            full = f"{name}/{pin}"
+            if full not in used_pins:
+                print(f"FAIL: {full} is on no net")
+                failures += 1
+            elif used_pins[full][1] < 2:
+                print(f"FAIL: {full} is on {used_pins[full][0]}, which reaches no other pin")
+                failures += 1
+            else:
+                print(f"  used   {full:20s} on {used_pins[full][0]}")
 
     # Compare the tie nets
     for name, pins in sorted(reference_nets.items()):
@@ -120,7 +169,11 @@ def main():
     if failures:
         print(f"spare_cells: {failures} failures")
         return 1
-    print(f"spare_cells: pass, {len(reference)} spare cells and {len(reference_nets)} tie nets unchanged")
+    if used:
+        print(f"spare_cells: pass, {len(used)} spare cells used ({', '.join(used)}), "
+              f"{len(reference) - len(used)} unused and {len(reference_nets)} tie nets as expected")
+    else:
+        print(f"spare_cells: pass, {len(reference)} spare cells and {len(reference_nets)} tie nets unchanged")
     return 0
 
 

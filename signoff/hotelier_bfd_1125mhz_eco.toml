@@ -100,3 +100,49 @@ built = "$flow/views/hotelier_bfd_shift.sdc"
 committed = "views/2.1/hotelier_bfd.scan"
 built = "$flow/views/hotelier_bfd.scan"
 
+# Release 2.0's routed layout, of which only wires and vias from M1 to M4 change
+# M1 changes by the landing of each new V1 via on a cell pin alone, since the changed nets are
+# routed on M2 to M4.
+[frozen]
+start = "$frozen/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 2.1 is a metal-only change of release 2.0: two of its spare cells take the new logic, and only the wires and vias of the five nets that the change rewires are drawn again, on M2 to M4 with their vias down to the cells' M1 pins"
+
+# Targets of the change
+# Five nets change: the term's old net, which keeps its driver and feeds the spare NAND alone, the
+# threshold flag's net, which gains the NAND's second input, the two new nets of the NAND and the
+# inverter, and the tie net spare_high_19, which loses the three spare inputs.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5
+
+# Deliberate faults in the changed logic, planted in a copy of the project: the rule of release
+# 2.0 in the 2.1 copy of the RTL, which the bench must catch, and the final layout without the
+# change, its spares still on their tie nets, which the gate-level runs must catch
+[[fault]]
+name = "refresh_rule_reverted"
+build = "sed -i 's/assign refresh_event = (refresh_threshold != 14.d0) & /assign refresh_event = /' build/1125mhz_eco/src/rtl/bfd_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "spare_change_left_out"
+build = "python3 tests/faults/spare_change_left_out.py build/1125mhz/flow/6_final.def build/1125mhz_eco/flow/6_final.def"
+needs = ["build/1125mhz/flow/6_final.def"]
+fails = "gatesim"
