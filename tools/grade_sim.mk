@@ -5,8 +5,14 @@
 # Once the Verilator executable is linked, its sources, objects and precompiled headers (about
 # 145 MB a bench) are deleted, so that CI's build stays within a small disk.
 # $(1) bench name, $(2) top, $(3) sources, $(4) word of the pass line
+# A bench builds again when its list of sources changes, as when another release's unit is named.
 define grade_unit_bench
-$(GRADE_BENCH_BUILD)/$(1)/four_state_$(GRADE_BENCH_SEED).log: $(3) tools/grade_sim.mk
+$(GRADE_BENCH_BUILD)/$(1)/sources: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(3)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(GRADE_BENCH_BUILD)/$(1)/four_state_$(GRADE_BENCH_SEED).log: $(3) $(GRADE_BENCH_BUILD)/$(1)/sources tools/grade_sim.mk
 	@mkdir -p $$(@D)
 	@echo "Simulating $(2), seed $(GRADE_BENCH_SEED)"
 	@$(SIM) sim --timescale 1ns/1ps --threads 1 --top $(2) $(3) +seed=$(GRADE_BENCH_SEED) > $$@.new 2>&1 \
@@ -14,7 +20,7 @@ $(GRADE_BENCH_BUILD)/$(1)/four_state_$(GRADE_BENCH_SEED).log: $(3) tools/grade_s
 	@grep -q '^$(4) PASS' $$@.new || (tail -20 $$@.new; false)
 	@mv $$@.new $$@
 
-$(GRADE_BENCH_BUILD)/$(1)/verilator/$(2): $(3) tools/grade_sim.mk
+$(GRADE_BENCH_BUILD)/$(1)/verilator/$(2): $(3) $(GRADE_BENCH_BUILD)/$(1)/sources tools/grade_sim.mk
 	@mkdir -p $$(@D)
 	@echo "Building $(2) in Verilator"
 	@verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
