@@ -29,6 +29,21 @@ hotelier_bfd_1125mhz,setup_slack_ns,0.051655
 hotelier_bfd_1125mhz,synth_cells,34770
 hotelier_bfd_1125mhz,timed_endpoints,27898
 hotelier_bfd_1125mhz,wire_length_um,481808
+hotelier_bfd_1125mhz_eco,bench_cycles,12483
+hotelier_bfd_1125mhz_eco,bench_iteration_cycles,79
+hotelier_bfd_1125mhz_eco,cell_area_um2,6086.9
+hotelier_bfd_1125mhz_eco,core_area_um2,15099.8
+hotelier_bfd_1125mhz_eco,die_area_um2,16195
+hotelier_bfd_1125mhz_eco,excepted_endpoints,500
+hotelier_bfd_1125mhz_eco,exceptions,23
+hotelier_bfd_1125mhz_eco,hold_slack_ns,0.010832
+hotelier_bfd_1125mhz_eco,max_delays_ns,14.889
+hotelier_bfd_1125mhz_eco,period_ns,0.889
+hotelier_bfd_1125mhz_eco,power_mw,87.7883
+hotelier_bfd_1125mhz_eco,setup_slack_ns,0.051655
+hotelier_bfd_1125mhz_eco,synth_cells,34697
+hotelier_bfd_1125mhz_eco,timed_endpoints,27898
+hotelier_bfd_1125mhz_eco,wire_length_um,481843
 hotelier_bfd_eco,bench_cycles,11815
 hotelier_bfd_eco,bench_iteration_cycles,79
 hotelier_bfd_eco,cell_area_um2,5964.5
