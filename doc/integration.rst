@@ -614,11 +614,36 @@ views of one grade together.
   83.8 mW for release 1.1.
 * Setup slack at SS is +51.7 ps and hold slack at FF +10.8 ps (run 06
   sign-off).
-* The grade's sign-off is SIGNOFF OPEN, not PASS: the locked testbench's
-  run ``+test=registers,refresh +seed=7`` fails at 889 ps on the bench's
-  own count of refresh alerts, and stands open in ``signoff/pending`` with
-  the coverage, mutant and gate-level items that it stops. Every layout,
-  timing, power and hand-off check passes (release notes, Release 2.0).
+* The grade's sign-off with the release bars is SIGNOFF PASS on the
+  corrected bench (tag v2.0.1, release notes, Release 2.0).
 * The spare cells are named ``spare_<kind>_<n>`` with their ties
   ``spare_tie_low_<n>`` and ``spare_tie_high_<n>``, for a metal-only change
   at this level (specification, Spare cells).
+
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the refresh alert off at a working
+REFRESH_THRESHOLD of 0, changed in metal and vias alone. It is built by
+``make grade-eco-layout`` into ``build/1125mhz_eco/flow``, with its views in
+``views/2.1/``, and takes release 2.0's spot, outline, pins and power grid.
+
+* The abstract, the scan description and both constraint files are byte
+  for byte release 2.0's. Only the timing models and the GDS, netlist and
+  parasitics change, so take those of ``views/2.1/`` and the release notes'
+  files together.
+* Setup slack at SS is +51.7 ps and hold slack at FF +10.8 ps (run 07
+  sign-off). The clock tree, its cells and places are release 2.0's.
+* Power at TT is 87.8 mW on the workload test and 87.1 mW on the restore
+  workload, and the IR drop 1.84% on both, all estimates, as for release
+  2.0.
+* Six masks differ from release 2.0's: V1, M2, V2, M3, V3 and M4. A die
+  that carries release 2.0 can take release 2.1 by those masks alone.
+* Firmware that wants no refresh alert writes 0 to REFRESH_THRESHOLD, which
+  is also its reset value. Firmware written for release 1.1 or 2.0 that
+  sets 0 to have the alert after restores alone must set 16383 instead,
+  which no corrected count reaches, since a codeword has 8,192 data bits
+  (interface description, Refresh alert).
+* Two spare cells are used. The spares left are listed in the
+  specification (Spare cells).

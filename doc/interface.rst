@@ -354,7 +354,9 @@ restore raises the alert at any threshold. In release 2.1 a threshold of 0
 turns the alert off, and no status beat then sets bit 2 or counts in
 REFRESH_ALERTS, whatever its restores and corrected fields.
 REFRESH_THRESHOLD resets to 0, so in release 2.1 the alert stays off after
-a core_clk reset until you write a threshold other than 0.
+a core_clk reset until you write a threshold other than 0. To have the
+alert after restores alone in release 2.1, write 16383, which no corrected
+field reaches, since a codeword has 8,192 data bits.
 
 The working REFRESH_THRESHOLD is the value copied at the first beat of the
 codeword, with the rest of the configuration. A write to or from 0 follows

@@ -623,6 +623,36 @@ flops as spare records on no chain, and the SLVT share leaves spares out.
 ``make ci-spares`` holds the spares of the final layout to those of the
 stitched one by name, cell and tie pins.
 
+Release 2.1 uses two spares of cluster 19, ``spare_nand2_38`` and
+``spare_inv_38``, for the refresh alert's rule (runs/07_spare_eco.rst).
+For release 2.1, ``make grade-eco-own`` runs ``make ci-spares`` against
+release 2.0's stitched layout with those two named as used: each must have
+left its tie net with every pin on a net that reaches another cell, and
+every other spare and tie pin must stand as in release 2.0. The spares left
+for the next change are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Left
+     - Left in cluster 19
+   * - nand2
+     - 71 of 72
+     - ``spare_nand2_39``
+   * - inv
+     - 71 of 72
+     - ``spare_inv_39``
+   * - nor2
+     - 72
+     - ``spare_nor2_38``, ``spare_nor2_39``
+   * - aoi22, oai22, buf, xor2
+     - 36 each
+     - one each
+   * - dff, sdff
+     - 36 each
+     - one each
+
 Release 2.0
 -----------
 

@@ -370,6 +370,52 @@ registers test raises 1 alert in the four-state simulator (``make sim`` with
 ``eco/design.json``) and none in the sign-off's runs of release 1.1, so a
 start count seen in one simulator does not hold in the other.
 
+Release 2.1
+-----------
+
+Release 2.1 turns the refresh alert off at a working REFRESH_THRESHOLD of 0
+(specification, Refresh alert). Its bench is release 2.0's, corrected, with
+``grade_1125mhz_eco/refresh_off_tb.patch``. The patch changes the one
+expectation that the rule changes, the alert of a codeword corrected after
+restores at threshold 0, and adds directed cases to the refresh test:
+threshold 0 with restores, threshold 0 with 0 corrected, and writes of
+REFRESH_THRESHOLD to and from 0 that meet a codeword's first beat. The
+model patch and the register unit's unit-bench patch carry the same rule.
+The twelve runs of the design description are those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - Sign-off function checks on the 2.1 copy
+     - bench 16 of 16, coverage 100% of 558 lines and 215 branches,
+       mutants 29 of 30 and 19 of 20
+     - ``make ci-grade-eco``, run 07 sign-off
+   * - Regression
+     - 192,000 frames on 96 seeds at 889 ps, no mismatch; 3,433 codewords
+       corrected after restores at threshold 0, none raising the alert
+     - ``make grade-eco-regress``
+   * - Release 2.0's rule in the 2.1 copy
+     - the bench fails with "result 0, 5 restores, 29 corrected,
+       REFRESH_THRESHOLD 0: IRQ_STATUS bit 2 is 1"
+     - ``make grade-eco-old-rule``, and the fault refresh_rule_reverted of
+       the run 07 sign-off
+   * - The change left out of the final layout
+     - the gate-level runs fail from every start
+     - fault spare_change_left_out of the run 07 sign-off
+   * - Unit bench of the register unit
+     - passes in both simulators on the 2.1 unit
+     - ``make grade-eco-own``
+
+No mutant of the sign-off's draw falls in the new term, so the targeted
+evidence for the rule is the old-rule run, the fault and the regression's
+tally. The threshold comparison's own nonzero term is now redundant with
+the new one, so a mutant in it would survive. The stop bench of ``make
+stop-quiet`` runs on releases 1.0 and 2.0, whose sequencer is release
+2.1's.
+
 Other checks
 ------------
 

@@ -71,13 +71,24 @@ SRAM macros' typical-only views are estimates.
      - 9 tracks on 9 gcell edges, over the reserve only
      - 0 router violations, DRC deck clean
      - 42,602 cells, 61.6% utilization, die 16,195 um2
+   * - 07 release 2.1, metal-only change
+     - 09f0778
+     - two spares rewired in run 06's routed database, five nets routed,
+       GDS, views, whole sign-off
+     - +51.7 ps (sign-off), the changed path +44.7 ps
+     - 0
+     - +10.8 ps (sign-off)
+     - run 06's routes; the five nets routed on M2 to M4 alone
+     - 0 router violations, DRC deck clean
+     - 42,602 cells (none added, moved or resized), die 16,195 um2
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
 ``03_paths/``, ``04_refresh_alert_eco.rst`` with ``04_eco_area.png`` and
 ``04_paths/``, ``05_placed_at_889ps.rst`` with ``05_paths/``,
 ``06_1125mhz_floorplan.rst`` with ``06_congestion.png``, ``06_paths/`` and
-``layout_labeled_2.0.png``,
+``layout_labeled_2.0.png``, ``07_spare_eco.rst`` with ``07_spare_area.png``
+and ``07_paths/``,
 ``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own
