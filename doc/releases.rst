@@ -42,7 +42,20 @@ What changed and why
   (``make grade-eco-masks``).
 * The flow changes are a new value of ``FLOW_KIND`` (``spare``) and
   variables whose defaults keep the earlier builds, so releases 1.0, 1.1
-  and 2.0 rebuild to their sums (below).
+  and 2.0 rebuild to their sums.
+
+Four releases rebuild
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of 047ca8c with an empty HOME and the
+locked limits beside it took 72 minutes, partly beside a CI run: SIGNOFF
+PASS for release 1.0 (31 checks), release 1.1 (32), release 2.0 (32) and
+release 2.1 (32), lock included in each, every own check passing on each
+layout (the masks, the used spares and the unit benches of release 2.1
+among them), and the GDS, routed netlist and SPEF of all four releases
+with the sums of these notes. CI (``.ci/run`` on a clean clone of the same
+commit with an empty HOME) passed in 21 min 55 s beside it, with its build
+at 1.34 GB at most.
 
 Targets
 ~~~~~~~

@@ -133,7 +133,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make grade-eco-layout` | release 2.1: the copy (`grade-eco-src`), its synthesis for the equivalence check, the spare cells rewired in release 2.0's routed database, and its views in `build/1125mhz_eco/flow` |
 | `make grade-eco-regress`, `grade-eco-old-rule`, `grade-eco-masks`, `grade-eco-picture` | release 2.1's regression, the bench failing on release 2.0's rule, the masks that changed, and the picture of the change |
 | `make stop-quiet`, `stop-quiet-mutant` | the white-box bench of the quiet window after stop, and the mutant that it kills |
-| `make signoff` | all four releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout |
+| `make signoff` | all four releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout; on a clean clone of 047ca8c with an empty HOME, 72 minutes beside a CI run, with SIGNOFF PASS for all four and every sum of [doc/releases.rst](doc/releases.rst) |
 | `make handoff` | copies the views that the level above reads into `views/` |
 | `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the hand-off constraints, the timing models and the pin map against the routed layout |
 | `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
@@ -144,13 +144,13 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 
 `.ci/run` installs what the checks use, checks that the design tools are
 installed, and runs `make ci` with an empty HOME. On a clean clone of
-commit 3ac15fa it passed in 20 min 45 s, with no other run on the machine,
-and its build reached 1.33 GB at most (sampled every 15 s): each sign-off
-run's simulator objects are deleted once it has passed, the unit benches
-keep only their executables, the views of the GDS and parasitics are hard
-links, and CI keeps only the stage DEFs that its checks read
-(`FLOW_KEEP_DEFS`). Before these changes the same build reached 3.0 GB,
-and a CI run stopped on a full disk.
+commit 047ca8c it passed in 21 min 55 s, beside a `make signoff` run, and
+its build reached 1.34 GB at most (sampled every 15 s). It now also runs
+the bench-correction evidence and faults, the stop bench and its mutant,
+and release 2.1's function checks. Each sign-off run's simulator objects
+are deleted once it has passed, the unit benches keep only their
+executables, the views of the GDS and parasitics are hard links, and CI
+keeps only the stage DEFs that its checks read (`FLOW_KEEP_DEFS`).
 
 | Folder | Content |
 |---|---|
