@@ -79,7 +79,7 @@ grade-eco-lef-outline: $(V)/$(TOP).lef $(GRADE_FLOW)/6_final.def checks/lef_chec
 GRADE_ECO_HELD_MASKS := V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 grade-eco-masks: $(GRADE_FLOW)/6_final.gds $(GRADE_ECO_FLOW)/6_final.gds scripts/mask_diff.py
 	python3 scripts/mask_diff.py $(GRADE_FLOW)/6_final.gds $(GRADE_ECO_FLOW)/6_final.gds \
-	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --held $(GRADE_ECO_HELD_MASKS)
+	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --held $(GRADE_ECO_HELD_MASKS) --flat M1
 
 # Picture of the changed area, with the spares' names and the changed nets in colour
 GRADE_ECO_PICTURE_AREA := 133 49 148.5 58

@@ -87,12 +87,13 @@ Masks
 -----
 
 ``make grade-eco-masks`` merges each metal and via layer of both GDS files
-over the whole hierarchy and compares them by XOR:
+over the whole hierarchy and compares them by XOR. M1 is also merged flat:
 
 ::
 
     layer        frozen    changed      xor   area um2
-    M1           524574     370048        0     0.0000
+    M1           370048     370048        0     0.0000
+    M1       flat: 370048 and 370048 merged polygons, 2264.1046 and 2264.1046 um2, xor 0, 0 shapes of the first missing from the second
     M2           201221     201228       15     0.0727
     V1          1385292    1385294       22     0.0071
     V2           240867     240875       20     0.0065
@@ -108,6 +109,28 @@ frozen check compares database shapes, in which a via's landing counts on
 M1, so its ``layers`` hold V4 to Pad and leave M1 out. A first sign-off
 with M1 held failed with ``fail layer/M1: 5 changes``, one new V1 landing
 on each net.
+
+M1 counts
+~~~~~~~~~
+
+The first version of this table gave 524,574 merged M1 polygons for
+release 2.0 and 370,048 for release 2.1. Both GDS files are written by the
+same rule, the KLayout merge of ``flow/merge_gds.py`` from each release's
+``6_final.def``, and are arranged alike: 237 cells (the top, 215 standard
+cells and macros, and 21 via cells) with the same shapes in every cell and
+1,047 M1 shapes of the top's own. The top of release 2.1 holds 781,124
+instances against release 2.0's 781,092, the 32 more being the new nets'
+vias. The difference lay in the script, not in the files: it took each
+count after the XOR, and the hierarchical XOR in the shared shape store
+cuts the first file's merged polygons where it builds cell variants. The
+hierarchical count of release 2.0's M1 rose from 171,659 to 205,340
+pieces and its flat count from 370,048 to 524,574, with the area equal to
+the unit. ``scripts/mask_diff.py`` now counts before the XOR and merges M1
+flat as well. Flat, both files have 370,048 M1 polygons of 2,264.1046 um2,
+the XOR is empty and no M1 shape of release 2.0 is missing from release
+2.1, so release 2.1 and its sums stand. The flat comparison was seen to
+fail on a copy of release 2.1's GDS less one NAND2x1 instance (5 shapes
+missing).
 
 .. image:: 07_spare_area.png
    :alt: The area of the change, with the cells outlined and named, the used spares and the five changed nets in colour
