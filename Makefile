@@ -19,9 +19,11 @@ export FLOW_NETLIST := $(B)/1_synth.v
 
 # A speed grade other than the first sets FLOW_GRADE to its settings file, which names its
 # functional constraints.
+# A grade's settings file that sources another names it in FLOW_GRADE_BASE.
 FLOW_GRADE ?=
+FLOW_GRADE_BASE ?=
 export FLOW_GRADE
-COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE)
+COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE_BASE) $(FLOW_GRADE)
 FUNC_SDC := $(shell echo 'source flow/settings.tcl; puts $$func_sdc' | tclsh)
 FUNC_SDCS := $(sort constraints/func.sdc $(FUNC_SDC))
 PIN_TABLE := $(shell echo 'source flow/settings.tcl; puts $$pin_table' | tclsh)
@@ -55,6 +57,7 @@ endef
 include eco/eco.mk
 include grade_1125mhz/grade.mk
 include grade_1125mhz_eco/eco.mk
+include grade_1125mhz_lp/lp.mk
 
 # Synthesis
 $(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) $(FUNC_SDCS) FORCE
@@ -210,7 +213,7 @@ clean:
 SIGNOFF_OUT := build/signoff/$(TOP)
 .PHONY: signoff signoff-run signoff-own pictures
 
-signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff
+signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff grade-lp-signoff
 
 signoff-run: signoff-files
 	signoff run signoff/hotelier_bfd.toml --out $(SIGNOFF_OUT)

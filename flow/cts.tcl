@@ -5,6 +5,61 @@ set block [top_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Put each SRAM's clock gates beside its clock pins
+# A clock gate whose output clocks an SRAM pin stands just outside the SRAM's halo, level with the
+# pin, so that the gated net is short. A grade can give these gates a stronger master by
+# sram_gate_master.
+proc clock_gate_of {net} {
+    if {$net eq "NULL"} {
+        return "NULL"
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            return [$other getInst]
+        }
+    }
+    return "NULL"
+}
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} {
+            continue
+        }
+        set gate [clock_gate_of [$iterm getNet]]
+        if {$gate eq "NULL"} {
+            continue
+        }
+        if {[info exists sram_gate_master]} {
+            $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+        }
+        lassign [$iterm getAvgXY] found x y
+        set width [[$gate getMaster] getWidth]
+        set outward [expr {[[$inst getBBox] xMin] >= $x ? -1 : 1}]
+        $gate setLocation [expr {$x + $outward * [dbu $macro_halo] - ($outward < 0 ? $width : 0)}] $y
+        $gate setPlacementStatus PLACED
+        lappend sram_gates $gate
+    }
+}
+if {[llength $sram_gates]} {
+    detailed_placement
+    puts "Placed [llength $sram_gates] SRAM clock gates beside their SRAM clock pins"
+}
+
+# Take the SRAM clock gates off the clock nets
+# As a sink of the register tree, a gate would clock its SRAM a gate delay after the registers.
+# Each gate goes onto the input net of the nearest leaf buffer instead, once the tree stands, and
+# its SRAM pin stays on the gate's output.
+set sram_gate_clocks {}
+foreach gate $sram_gates {
+    set iterm [$gate findITerm CLK]
+    lappend sram_gate_clocks [list $gate [$iterm getNet]]
+    $iterm disconnect
+}
+
 # Take the SRAM clock pins off the clock nets
 # The tree builder would give the SRAMs a tree of their own, balanced apart from the registers.
 # Each SRAM gets a buffer on the register tree instead, once the tree stands.
@@ -14,7 +69,8 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL" &&
+            [clock_gate_of [$iterm getNet]] eq "NULL"} {
             lappend sram_clock_pins [list $iterm [$iterm getNet]]
             $iterm disconnect
         }
@@ -72,6 +128,20 @@ foreach inst [$block getInsts] {
         dict lappend leaves $port $inst
     }
 }
+proc nearest_leaf {port x y} {
+    global leaves
+    set best ""
+    set best_distance 1e18
+    foreach leaf [dict get $leaves $port] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf
+        }
+    }
+    return [list $best $best_distance]
+}
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set srams {}
 foreach item $sram_clock_pins {
@@ -86,16 +156,7 @@ dict for {sram items} $srams {
         }
     }
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf [dict get $leaves $port] {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $leaf
-        }
-    }
+    lassign [nearest_leaf $port $x $y] best best_distance
     set name "[regsub {[./]u_macro$} [$sram getName] {}]_clock"
     set net [odb::dbNet_create $block $name]
     set buffer [odb::dbInst_create $block $sram_buffer_master "${name}_buffer"]
@@ -111,6 +172,43 @@ dict for {sram items} $srams {
               [$best getName] [microns $best_distance]]
 }
 
+# Hang each SRAM clock gate on the input net of the nearest leaf buffer
+# A grade can hang them higher up by sram_gate_levels, where a gate's delay exceeds a leaf
+# buffer's, so that the SRAMs are clocked nearer the registers.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+if {![info exists sram_gate_levels]} {
+    set sram_gate_levels 1
+}
+foreach item $sram_gate_clocks {
+    lassign $item gate old_net
+    set port [buffered_port $old_net]
+    if {$port eq ""} {
+        foreach bterm [$old_net getBTerms] {
+            set port [$bterm getName]
+        }
+    }
+    lassign [$gate getLocation] x y
+    lassign [nearest_leaf $port $x $y] best best_distance
+    set net [[$best findITerm A] getNet]
+    for {set level 1} {$level < $sram_gate_levels} {incr level} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    [$gate findITerm CLK] connect $net
+    puts [format "%s on %s, %d levels above the output of %s, %.1f um away" [$gate getName] [$net getName] \
+              $level [$best getName] [microns $best_distance]]
+}
+
 # Time the ports against the tree
 # The constraints give port delays from the mean clock arrival at the registers once the tree stands.
 set ::clock_tree_built 1
@@ -118,6 +216,24 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# Buffer the constant ports that a grade names
+# The repair leaves a net under case analysis alone, and test_mode reaches clock gates all over
+# the core. Each named port gets a buffer at its pin, and its net is repaired as a signal before
+# the constraints hold it again.
+if {[info exists buffered_constant_ports]} {
+    foreach port $buffered_constant_ports {
+        unset_case_analysis [get_ports $port]
+        unset_dont_touch [get_nets $port]
+        set x [[[$block findBTerm $port] getBBox] xCenter]
+        set y [[$block getCoreArea] yMin]
+        insert_buffer -buffer_cell $constant_port_buffer -net [get_nets $port] \
+            -location [list [microns $x] [microns [expr {$y + [dbu 0.5]}]]] -buffer_name ${port}_buffer -net_name ${port}_buffered
+    }
+    estimate_parasitics -placement
+    repair_design
+    read_sdc $func_sdc
+}
 
 # Repair setup at the slow corner and hold at the fast one
 repair_design
