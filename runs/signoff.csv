@@ -44,6 +44,21 @@ hotelier_bfd_1125mhz_eco,setup_slack_ns,0.051655
 hotelier_bfd_1125mhz_eco,synth_cells,34697
 hotelier_bfd_1125mhz_eco,timed_endpoints,27898
 hotelier_bfd_1125mhz_eco,wire_length_um,481843
+hotelier_bfd_1125mhz_lp,bench_cycles,12483
+hotelier_bfd_1125mhz_lp,bench_iteration_cycles,79
+hotelier_bfd_1125mhz_lp,cell_area_um2,6115.44
+hotelier_bfd_1125mhz_lp,core_area_um2,15099.8
+hotelier_bfd_1125mhz_lp,die_area_um2,16195
+hotelier_bfd_1125mhz_lp,excepted_endpoints,500
+hotelier_bfd_1125mhz_lp,exceptions,23
+hotelier_bfd_1125mhz_lp,hold_slack_ns,0.011212
+hotelier_bfd_1125mhz_lp,max_delays_ns,14.889
+hotelier_bfd_1125mhz_lp,period_ns,0.889
+hotelier_bfd_1125mhz_lp,power_mw,72.9914
+hotelier_bfd_1125mhz_lp,setup_slack_ns,0.02153
+hotelier_bfd_1125mhz_lp,synth_cells,35079
+hotelier_bfd_1125mhz_lp,timed_endpoints,27930
+hotelier_bfd_1125mhz_lp,wire_length_um,486813
 hotelier_bfd_eco,bench_cycles,11815
 hotelier_bfd_eco,bench_iteration_cycles,79
 hotelier_bfd_eco,cell_area_um2,5964.5
