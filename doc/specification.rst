@@ -825,3 +825,123 @@ scan's found-lane bits, with the weight's stages at +55.8 ps or more. The
 count registers load in every cycle, which adds switching in the weight and
 in the restart controller's compare. The grade's power is in the release
 notes.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 1.125 GHz grade after power recovery. It has release
+2.1's function at every port and in every cycle, the same 889 ps clock, and
+release 2.1's outline and pins, and it is laid out again from RTL on run
+06's floorplan. Its sources are release 2.1's with the patch
+``grade_1125mhz_lp/clock_gates_rtl.patch``, and ``make grade-lp-src``
+builds the copy. Its sign-off configuration is
+``signoff/hotelier_bfd_1125mhz_lp.toml``, whose limits add a power goal of
+77.0 mW on the workload run.
+
+Power plan
+~~~~~~~~~~
+
+Most of release 2.1's power is drawn where nothing is done. Each SRAM
+clock pin is charged 1.345 pJ on every edge by the macros' Liberty, which
+is 3.03 mW for a pin at 889 ps whether the macro is accessed or not. The
+four single-port macros have one clock pin and the six register files two,
+so 16 pins draw 48.4 mW of internal power in every cycle. The flip-flops
+draw 8.4 mW, the clock tree 4.0 mW and the logic 5.1 mW (runs/08).
+
+Release 2.2 puts a clock gate in front of each of the 16 pins, inside the
+wrappers ``bfd_sram_sp`` and ``bfd_sram_2p``. Each gate is an
+integrated clock-gating cell behind ``bfd_clock_gate``, like the syndrome
+shadow's, and its enable is the pin's own enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Clock pin
+     - Gate
+     - Enable
+   * - u_chan_mem0, u_chan_mem1
+     - clk
+     - ``u_clock_gate``
+     - channel_ce
+   * - u_ckpt_mem0, u_ckpt_mem1
+     - clk
+     - ``u_clock_gate``
+     - checkpoint_ce
+   * - u_dec_mem0, u_dec_mem1
+     - rclk, wclk
+     - ``u_read_gate``, ``u_write_gate``
+     - decision_read, decision_write
+   * - u_osc_mem0 to u_osc_mem3
+     - rclk, wclk
+     - ``u_read_gate``, ``u_write_gate``
+     - counter_read, counter_write
+
+A gate passes a clock edge in exactly the cycles in which its enable is
+high, and test_mode opens every gate. The macros act only on an edge with
+their enable high, and their read data holds between reads, so a macro
+sees the same accesses in the same cycles and gives the same data. No port,
+memory content, pipeline stage or cycle count changes: the issue-to-update
+latency stays 6 cycles, the iteration 79 cycles and every restore its
+length. In scan shift and capture, test_mode is 1 and the macros are
+clocked as in release 2.1.
+
+The saving of a gate is 3.03 mW times the share of cycles in which its pin
+is not used. The shares below are counted by the lock-step bench on
+release 2.1 at 889 ps (``make grade-lp-duty``), from the release of
+core_rst_n to the end of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Workload run
+     - Restore workload
+   * - u_chan_mem0/1 clk
+     - 86.1%
+     - 80.4%
+   * - u_ckpt_mem0/1 clk
+     - 57.2%
+     - 31.2%
+   * - u_dec_mem0/1 rclk
+     - 72.7%
+     - 77.3%
+   * - u_dec_mem0/1 wclk
+     - 73.9%
+     - 86.9%
+   * - u_osc_mem0..3 rclk
+     - 60.9%
+     - 77.6%
+   * - u_osc_mem0..3 wclk
+     - 73.9%
+     - 77.3%
+   * - Expected saving
+     - 14.6 mW
+     - 13.0 mW
+
+The flip-flops, clock tree and logic are left as they are. Gating registers
+that hold in most cycles would put many more gates on the register tree,
+whose skew the tree builder balances only coarsely, and would cost setup
+and hold margin. The figures of runs/08 give the remaining candidates.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate is an ICGx4 (``sram_gate_master``) and stands just outside its
+macro's halo, level with the clock pin. Like release 2.1's SRAM clock
+buffers, the gates are taken off the clock net before the tree is built.
+Once it stands, each gate hangs on the net two levels above the output of
+the nearest leaf buffer (``sram_gate_levels``), because the gate's delay
+into a 25 fF pin exceeds a leaf buffer's. One level up, the SRAMs were
+clocked 20 to 44 ps after the flip-flops that launch into them and capture
+from them. ``make grade-lp-macro-clocks`` reports each SRAM clock against
+those flip-flops at SS and FF.
+
+Cycle equivalence
+~~~~~~~~~~~~~~~~~
+
+``make grade-lp-lockstep-runs`` and ``make grade-lp-lockstep-regress`` run
+the locked bench on a pair top that holds release 2.1 and release 2.2 side
+by side on the same inputs and compares every output port of the two on
+every edge of both clocks. ``make grade-lp-lockstep-late`` plants a gate
+that opens a cycle late and must be caught. The results are in runs/08.
