@@ -647,3 +647,56 @@ REFRESH_THRESHOLD of 0, changed in metal and vias alone. It is built by
   (interface description, Refresh alert).
 * Two spare cells are used. The spares left are listed in the
   specification (Spare cells).
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function with a clock gate on each SRAM clock
+pin, laid out again from RTL. It is built by ``make grade-lp-layout`` into
+``build/1125mhz_lp/flow``, with its views in ``views/2.2/``, and takes
+release 2.1's spot, outline, pins and power grid. Take all views of one
+release together.
+
+* The abstract is byte for byte release 2.1's. The timing models, both
+  constraint files, the scan description, the GDS, netlist and parasitics
+  are new, so take those of ``views/2.2/`` and the release notes' files.
+* Setup slack at SS is +21.5 ps and hold slack at FF +11.2 ps (run 08
+  sign-off). The core_clk tree has a mean arrival of 189.4 ps at SS,
+  137.8 ps at TT and 109.8 ps at FF in the sign-off, so a top built for
+  release 2.1 must be timed again with release 2.2's models.
+* The scan description has 6,495 flops on 16 chains of at most 429, and
+  test_mode, held at 1 in shift and capture, also opens the 16 SRAM clock
+  gates, so scan sees the SRAMs clocked as before.
+
+Power and IR drop at TT, all estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload run
+     - Restore workload run
+   * - Power of one instance
+     - 72.99 mW (release 2.1: 87.79 mW)
+     - 74.13 mW (release 2.1: 87.09 mW)
+   * - Of it, the ten SRAMs with 20.0 mW stated
+     - 55.32 mW
+     - 57.23 mW
+   * - Energy over the run
+     - 813 nJ
+     - 3,752 nJ
+   * - Drop on VDD, worst point
+     - 1.33%, 9.3 mV
+     - 1.41%, 9.9 mV
+   * - Drop on VSS, worst point
+     - 1.38%, 9.7 mV
+     - 1.53%, 10.7 mV
+
+Budget 74.1 mW for each instance of release 2.2, the higher of the two.
+The share of the 3% IR-drop limit left to the level above, from the higher
+workload, is 1.59% (11.1 mV) on VDD and 1.47% (10.3 mV) on VSS, against
+1.16% on the worse rail in releases 2.0 and 2.1. The power now follows the
+access pattern more than before: a stream that kept every SRAM busy in
+every cycle would come back to about release 2.1's power, and the restore
+workload, whose register files are busier, is the higher of the two
+measured.

@@ -1,6 +1,233 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is the 1.125 GHz grade after power recovery: release 2.1's
+function at every port and in every cycle, at the same 889 ps, in the same
+outline and with the same pins, for 72.99 mW on the workload run against
+release 2.1's 87.79 mW. It is run 08, laid out again from RTL by ``make
+grade-lp-layout`` into ``build/1125mhz_lp`` on run 06's floorplan, and
+signed off under ``signoff/hotelier_bfd_1125mhz_lp.toml``, whose locked
+limits are release 2.1's with a goal of 77.0 mW on the workload run.
+``signoff run signoff/hotelier_bfd_1125mhz_lp.toml --record`` on the
+layout of commit e1614f0, and then ``--release`` at c285380, where the
+record is committed, gave SIGNOFF PASS with 31 and 32 checks passed and
+nothing open, the power goal and both faults of the gates included. The release is tagged v2.2.
+
+Every file of release 2.2 is its own: ``grade_1125mhz_lp/`` (the RTL
+patch, settings, design description and make rules), the configuration,
+``views/2.2/`` and the lock-step bench. The flow reads two new settings,
+``sram_gate_master`` and ``sram_gate_levels``, and a list of constant
+ports to buffer, ``buffered_constant_ports``, that only release 2.2's
+settings set, so the tree step of the other releases does what it did. The
+rebuild of all five releases from a clean clone (below) shows releases
+1.0 to 2.1 at their sums.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Release 2.1 clocked every SRAM clock pin in every cycle, and the macros'
+  Liberty charges each edge, 3.03 mW a pin at 889 ps, 48.4 mW for the 16
+  pins. The pins are used in 31% to 87% of cycles (runs/08).
+* A clock gate with test enable now stands in front of each of the 16
+  pins, inside the SRAM wrappers, opened by the pin's own enable: the chip
+  enable of a single-port macro, the read or write enable of a register
+  file's port. test_mode opens every gate. The change is the patch
+  ``grade_1125mhz_lp/clock_gates_rtl.patch`` on a copy of release 2.1's
+  sources (``make grade-lp-src``). No port, memory content or cycle count
+  changes (specification, Release 2.2).
+* The layout is new from RTL on run 06's floorplan. The tree step puts
+  each gate beside its SRAM pin, as an ICGx4, and hangs it two levels
+  above the nearest leaf buffer, so the SRAMs are clocked -6.6 to +16.0 ps
+  from the flip-flops that talk to them at SS. test_mode gets a buffer at
+  its pin, since one unbuffered net to 24 gates broke the slew limit.
+* The flip-flops, clock tree and logic were left as they are: gating
+  registers that hold in most cycles would cost setup and hold margin on a
+  tree that balances gated branches coarsely (runs/08).
+
+Targets
+~~~~~~~
+
+Release 2.1's targets hold unchanged, all at once. Figures that rest on the
+SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock at SS, both modes
+     - 889 ps, setup uncertainty 28 ps, 5% derates, 10% on the SRAMs
+     - setup slack +21.5 ps (estimate)
+     - run 08 sign-off
+   * - Hold at FF, both modes
+     - uncertainty 8 ps
+     - +11.2 ps
+     - run 08 sign-off
+   * - Fabric clock
+     - 4.0 ns, setup uncertainty 120 ps
+     - setup +1,531.4 ps, hold +14.5 ps
+     - ``make paths`` on run 08
+   * - Port budgets
+     - 380 ps codeword, 420 ps decoded, 2.0 ns register port
+     - cw inputs +12.2 ps, outputs +193.8 ps; dec_ready +64.2 ps, outputs
+       +144.7 ps; register port +1,531.4 ps and +1,666.7 ps
+     - ``make paths`` on run 08
+   * - Scan
+     - 16 chains, shift at 100 MHz, capture
+     - 16 chains of at most 429 flops; shift and capture pass on the routed
+       netlist; the gates open in test mode
+     - ``make ci-scan``, ``make scan-capture`` on run 08
+   * - Outline, pins, pin order
+     - those of release 2.1, die at most 16,196 um2
+     - 149.58 x 108.27 um (16,195 um2); the LEF equals release 2.1's
+     - run 08 sign-off, frozen; ``make grade-lp-lef-outline``
+   * - Power at TT
+     - at most 77.0 mW on the workload run and on the restore workload
+     - 72.99 mW and 74.13 mW (estimates)
+     - run 08 sign-off, goals; the same check with the restore workload
+   * - Static IR drop
+     - 3% per rail, 2.0 mW per SRAM
+     - 1.38% on the workload run, 1.53% on the restore workload
+       (estimates)
+     - run 08 sign-off
+   * - SLVT share
+     - at most 28% of cells
+     - 8.9%
+     - ``make ci-slvt CI_STAGE=6_final`` on run 08
+   * - Routing layers
+     - signals on M1 to M7
+     - no signal above M7
+     - run 08 sign-off
+   * - Issue to syndrome update
+     - at most 7 cycles
+     - 6 cycles
+     - ``make ci-latency`` on the 2.2 RTL
+   * - Iteration at 128 lanes
+     - at most 79 cycles
+     - 79 cycles
+     - run 08 sign-off, workload run
+   * - Register file region
+     - one region abutting the flip lanes
+     - abutting, all 2,048 storage flops inside
+     - floorplan check on run 08
+   * - Spare cells
+     - release 2.0's kinds, number and clusters
+     - 504 spares and 72 tie nets of release 2.0 by name, kind and cluster
+     - ``make ci-spares`` against run 06
+   * - Global route
+     - no more than run 06's 9 tracks, aiming at 0
+     - 6 tracks over the reserve on 6 edges (open, ``signoff/pending``)
+     - run 08
+   * - Cycle equivalence with release 2.1
+     - every output in every cycle
+     - 13 runs and 96 regression seeds in lock step, no mismatch; a gate a
+       cycle late caught
+     - ``make grade-lp-lockstep-runs``, ``grade-lp-lockstep-regress``,
+       ``grade-lp-lockstep-late``
+   * - Testbench
+     - coverage 90%, mutants 26 of 30 and 14 of 20
+     - 100% of 558 lines and 215 branches, mutants 28 of 30 and 19 of 20
+     - run 08 sign-off
+   * - Faults of the change
+     - at least one, caught
+     - a register file's write gate that needs a read, and a single-port
+       gate closed in writes, both caught by the bench
+     - run 08 sign-off, faults
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 2.1 workload
+     - 2.2 workload
+     - 2.1 restores
+     - 2.2 restores
+   * - Ten SRAM macros, 20.0 mW stated included
+     - 70.19 mW
+     - 55.32 mW
+     - 70.26 mW
+     - 57.23 mW
+   * - Clock tree and clock gates
+     - 4.04 mW
+     - 3.97 mW
+     - 4.03 mW
+     - 3.97 mW
+   * - Flip-flops
+     - 8.42 mW
+     - 8.45 mW
+     - 8.25 mW
+     - 8.29 mW
+   * - Logic
+     - 5.15 mW
+     - 5.25 mW
+     - 4.55 mW
+     - 4.64 mW
+   * - Total
+     - 87.79 mW
+     - 72.99 mW
+     - 87.09 mW
+     - 74.13 mW
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The views of release 2.2 are committed in ``views/2.2/``, each held by a
+[[rebuilt]] entry of its configuration to the one that ``make
+grade-lp-layout`` builds in ``build/1125mhz_lp/flow/views``. The LEF equals
+release 2.1's. The layout, the routed netlist and the parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``hotelier_bfd.gds``
+     - 80662034
+     - ``7709125670fee775a5949a0c72ee5cf9cf1416bdd17b3203dbad18e48afb6300``
+   * - ``hotelier_bfd.v``
+     - 13602072
+     - ``f4924df45f1df3fbb2bb24223a1c017159e6fee8df7f56fa8b6c257c02c43b8d``
+   * - ``hotelier_bfd_slow.spef``
+     - 75975167
+     - ``362fbdbf255c4b7da01adc14f8a3c159a63a31560f5e59b8705d6f4ead8f53f3``
+   * - ``hotelier_bfd_typical.spef``
+     - 75975172
+     - ``11d6b856afac2632f9950b55eaee51dfe9d335bdee262ea83bbabfd2f32019ec``
+   * - ``hotelier_bfd_fast.spef``
+     - 75975268
+     - ``0159f19ec2a8e6ce64a376cf9798d3c4f3acf87c2a53bbcbb118a5ec176d74ee``
+
+Five releases rebuild
+~~~~~~~~~~~~~~~~~~~~~
+
+No rebuild of all five releases from a clean clone has been measured yet.
+The last one, of 047ca8c, covers releases 1.0 to 2.1 (Release 2.1).
+
+Open and estimated
+~~~~~~~~~~~~~~~~~~
+
+* Global routing ends 6 tracks over its reserve on 6 edges, each one track
+  over, against run 06's 9. Detailed routing clears them.
+* The setup margin is +21.5 ps against release 2.1's +51.7 ps. The worst
+  path is a codeword input into its lane, whose capture clock arrives 25
+  ps before the port budget's reference register and which carries seven
+  hold buffers.
+* Power and IR drop rest on the SRAMs' typical views and stated power, and
+  the activity leaves glitches out, so they are estimates.
+* The sign-off's mutant draw leaves mutant 18 alive (a read-gate enable
+  held at 1), which no port can show. The lock-step bench's pulse count
+  catches it, in CI.
+* No ATPG is run, and the chains hold 429 flops.
+
 Release 2.1
 -----------
 

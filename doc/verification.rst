@@ -416,6 +416,68 @@ the new one, so a mutant in it would survive. The stop bench of ``make
 stop-quiet`` runs on releases 1.0 and 2.0, whose sequencer is release
 2.1's.
 
+Release 2.2
+-----------
+
+Release 2.2 gates each SRAM clock pin by the pin's own enable
+(specification, Release 2.2). Its bench is release 2.1's locked bench,
+unchanged, with the twelve runs of the design description. Release 2.2
+must equal release 2.1 at every port in every cycle, and a clock gate
+that opens in the wrong cycle loses or adds an access, so the change is
+checked side by side with release 2.1.
+
+The lock-step bench (``tests/lockstep/``) renames the modules of each
+release's copy with a prefix of its own and puts both under a pair top
+named ``hotelier_bfd``, with the ports of the block, so that the locked
+bench drives it unchanged and checks release 2.2's outputs. The pair top
+compares all eight output ports of the two releases on both edges of both
+clocks, X against X matching and X against a value not. It also counts,
+for each SRAM clock pin, the cycles in which release 2.1 uses the pin and
+the pulses of release 2.2's gated clock, which must be equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - Sign-off function checks on the 2.2 copy
+     - bench 16 of 16, coverage 100% of 558 lines and 215 branches,
+       mutants 28 of 30 and 19 of 20
+     - ``make ci-grade-lp``, run 08 sign-off
+   * - Lock step on the twelve runs and the restore workload
+     - 349,978 core_clk and 102,617 fab_clk cycles compared, no mismatch,
+       every gated pulse count equal to its pin's cycles of use
+     - ``make grade-lp-lockstep-runs``
+   * - Lock step on the regression
+     - 96 seeds, 192,000 frames, 268,073,652 core_clk and 59,579,369
+       fab_clk cycles compared, no mismatch
+     - ``make grade-lp-lockstep-regress``
+   * - u_dec_mem0's write gate a cycle late
+     - 19,252 mismatches, the first at dec_valid; the bench fails too
+     - ``make grade-lp-lockstep-late``
+   * - The register files' read gates held open
+     - no output differs; the pulse count fails (u_dec_mem0 rclk, 9,432
+       cycles of use against 12,967 pulses)
+     - ``make grade-lp-lockstep-open``
+   * - A write gate that needs a read, a single-port gate closed in writes
+     - the bench fails on each
+     - faults write_gate_needs_read and single_port_gate_reads_only of the
+       run 08 sign-off
+
+The sign-off's mutant draw for release 2.2 leaves three survivors. Mutant
+18 holds a register file's read-gate enable at 1: the gate then never
+closes, so no port can show it, and only the pulse count of the lock-step
+bench catches it (``make grade-lp-lockstep-open``). Mutants 29 and 107
+are those of the earlier releases (Surviving mutants, and the stop bench of
+``make stop-quiet``).
+
+The lock-step runs use the four-state simulator. The checks were seen to
+fail on a copy of the pair top that compares reg_irq with its inverse
+(31,797 mismatches), on one that counts u_dec_mem0's write pulses from its
+read enable, on a log without the pair top, on a missing log and on a
+time-out. The lock step was not run in the two-state simulator.
+
 Other checks
 ------------
 

@@ -81,6 +81,16 @@ SRAM macros' typical-only views are estimates.
      - run 06's routes; the five nets routed on M2 to M4 alone
      - 0 router violations, DRC deck clean
      - 42,602 cells (none added, moved or resized), die 16,195 um2
+   * - 08 release 2.2, power recovery
+     - e1614f0
+     - a new layout from release 2.2's RTL on run 06's floorplan, GDS,
+       views, whole sign-off
+     - +21.5 ps (sign-off)
+     - 0
+     - +11.2 ps (sign-off)
+     - 6 tracks over the reserve on 6 edges
+     - 0 router violations, DRC deck clean
+     - 42,895 cells, die 16,195 um2; 72.99 mW on the workload run
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
@@ -88,7 +98,8 @@ Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``04_paths/``, ``05_placed_at_889ps.rst`` with ``05_paths/``,
 ``06_1125mhz_floorplan.rst`` with ``06_congestion.png``, ``06_paths/`` and
 ``layout_labeled_2.0.png``, ``07_spare_eco.rst`` with ``07_spare_area.png``
-and ``07_paths/``,
+and ``07_paths/``, ``08_power_recovery.rst`` with ``08_layout_labeled.png``,
+``08_congestion.png`` and ``08_paths/``,
 ``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own
