@@ -43,9 +43,10 @@ What changed and why
   above the nearest leaf buffer, so the SRAMs are clocked -6.6 to +16.0 ps
   from the flip-flops that talk to them at SS. test_mode gets a buffer at
   its pin, since one unbuffered net to 24 gates broke the slew limit.
-* The flip-flops, clock tree and logic were left as they are: gating
-  registers that hold in most cycles would cost setup and hold margin on a
-  tree that balances gated branches coarsely (runs/08).
+* The flip-flops, clock tree and logic were left as they are. Gating
+  registers was not tried, since it would cost setup and hold margin on a
+  tree that balances gated branches coarsely, and the duty of their
+  enables was not measured (runs/08).
 
 Targets
 ~~~~~~~

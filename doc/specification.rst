@@ -920,9 +920,9 @@ core_rst_n to the end of each run:
      - 13.0 mW
 
 The flip-flops, clock tree and logic are left as they are. Gating registers
-that hold in most cycles would put many more gates on the register tree,
-whose skew the tree builder balances only coarsely, and would cost setup
-and hold margin. The figures of runs/08 give the remaining candidates.
+would put many more gates on the register tree, whose skew the tree builder
+balances only coarsely, and would cost setup and hold margin. The figures
+of runs/08 give the remaining candidates.
 
 Clock tree
 ~~~~~~~~~~

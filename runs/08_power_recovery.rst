@@ -130,10 +130,10 @@ of 77.0 mW, and 74.13 mW on the restore workload. The energy of the workload
 run falls from 978 nJ to 813 nJ.
 
 The largest figures left are the flip-flops of the syndrome register file
-and the lanes. The register file's shadow is gated already, and the rows
-and lanes load in most cycles of an iteration. Gating them would put many
-more gates on the register tree, which the tree builder balances only
-coarsely, so it was not taken.
+(3.12 mW, its shadow gated already) and of the lanes (2.74 mW). Gating them
+was not tried: it would put many more gates on the register tree, which
+the tree builder balances only coarsely, at a cost in setup and hold
+margin, and the duty of their enables was not measured.
 
 The gates
 ---------
