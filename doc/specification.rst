@@ -943,5 +943,8 @@ Cycle equivalence
 ``make grade-lp-lockstep-runs`` and ``make grade-lp-lockstep-regress`` run
 the locked bench on a pair top that holds release 2.1 and release 2.2 side
 by side on the same inputs and compares every output port of the two on
-every edge of both clocks. ``make grade-lp-lockstep-late`` plants a gate
-that opens a cycle late and must be caught. The results are in runs/08.
+every edge of both clocks, and checks that each gated clock pulses exactly
+in the cycles in which release 2.1 uses its pin. ``make
+grade-lp-lockstep-late`` plants a gate that opens a cycle late, and ``make
+grade-lp-lockstep-open`` gates held open, and each must be caught. The
+results are in runs/08.
