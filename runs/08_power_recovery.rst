@@ -179,7 +179,82 @@ this run gives:
     SRAM clock offsets at slow: -6.6 to +16.0 ps from their flip-flops' mean
     SRAM clock offsets at fast: -8.6 to +10.5 ps from their flip-flops' mean
 
-``make grade-lp-macro-clocks`` gives each pin. The tree reaches 6,506
+``make grade-lp-macro-clocks`` gives each pin's arrival against the mean of
+the flip-flops that launch into its SRAM or capture from it (in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Flip-flops
+     - SS arrival, flip-flops' mean, offset
+     - FF arrival, flip-flops' mean, offset
+   * - u_chan_mem0 clk
+     - 84
+     - 212.9, 196.9, +16.0 ps
+     - 119.5, 110.0, +9.5 ps
+   * - u_chan_mem1 clk
+     - 84
+     - 212.8, 203.5, +9.3 ps
+     - 120.4, 117.5, +2.9 ps
+   * - u_ckpt_mem0 clk
+     - 86
+     - 213.5, 198.8, +14.7 ps
+     - 121.3, 110.8, +10.5 ps
+   * - u_ckpt_mem1 clk
+     - 86
+     - 216.1, 204.0, +12.1 ps
+     - 123.5, 117.5, +6.0 ps
+   * - u_dec_mem0 wclk
+     - 699
+     - 203.0, 201.8, +1.2 ps
+     - 118.2, 114.5, +3.7 ps
+   * - u_dec_mem0 rclk
+     - 699
+     - 202.9, 201.8, +1.2 ps
+     - 118.2, 114.5, +3.7 ps
+   * - u_dec_mem1 wclk
+     - 699
+     - 197.2, 200.9, -3.7 ps
+     - 107.4, 114.6, -7.3 ps
+   * - u_dec_mem1 rclk
+     - 699
+     - 197.4, 200.9, -3.5 ps
+     - 107.5, 114.6, -7.1 ps
+   * - u_osc_mem0 wclk
+     - 348
+     - 197.1, 203.7, -6.6 ps
+     - 111.0, 115.9, -4.9 ps
+   * - u_osc_mem0 rclk
+     - 348
+     - 197.4, 203.7, -6.4 ps
+     - 111.3, 115.9, -4.6 ps
+   * - u_osc_mem1 wclk
+     - 348
+     - 211.6, 204.6, +6.9 ps
+     - 118.4, 116.5, +1.9 ps
+   * - u_osc_mem1 rclk
+     - 348
+     - 213.0, 204.6, +8.4 ps
+     - 119.2, 116.5, +2.7 ps
+   * - u_osc_mem2 wclk
+     - 348
+     - 198.0, 204.3, -6.3 ps
+     - 108.0, 116.6, -8.6 ps
+   * - u_osc_mem2 rclk
+     - 348
+     - 198.8, 204.3, -5.5 ps
+     - 108.5, 116.6, -8.0 ps
+   * - u_osc_mem3 wclk
+     - 348
+     - 197.8, 200.7, -2.9 ps
+     - 107.0, 114.0, -6.9 ps
+   * - u_osc_mem3 rclk
+     - 348
+     - 198.2, 200.7, -2.5 ps
+     - 107.3, 114.0, -6.7 ps
+
+The tree reaches 6,506
 registers with 207.8 ps of mean insertion and 51.2 ps of skew at SS (119.3
 ps and 37.2 ps at FF), against 182.6 ps and 39.9 ps in run 06.
 
