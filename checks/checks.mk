@@ -27,7 +27,7 @@ include tools/sim.mk
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
 .PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff ci-spares
 
-ci: ci-code-table stop-quiet stop-quiet-mutant ci-function ci-eco ci-grade ci-grade-eco ci-grade-lp ci-grade-lp-lockstep ci-flow ci-equiv ci-early ci-own-checks ci-handoff
+ci: ci-code-table stop-quiet stop-quiet-mutant ci-function ci-eco ci-grade ci-grade-eco-lp ci-grade-lp-lockstep ci-flow ci-equiv ci-early ci-own-checks ci-handoff
 	@echo "ci: all checks passed"
 
 # Code table
@@ -38,8 +38,9 @@ ci-code-table:
 # Run the sign-off command on some checks
 # A run passes only with exit status 0, the verdict PARTIAL and no failed check. Its log
 # lies beside its folder, which each run empties. Once a run has passed, the simulators' object
-# folders in it (obj/, 60 to 80 MB each) are deleted, so that CI's build stays within a small
-# disk; the reports and logs stay.
+# folders in it (obj/, 60 to 80 MB each) and the mutant check's netlists (rtl.json and the
+# proofs' BLIF, 16 MB a run) are deleted, so that CI's build stays within a small disk; the
+# reports and logs stay.
 define signoff_partial
 	@mkdir -p $(2)
 	@{ signoff run $(CI_SIGNOFF) $(1) --out $(2) -j $(CI_SIGNOFF_JOBS); echo $$? > $(2).status; } 2>&1 | tee $(2).log
@@ -47,6 +48,7 @@ define signoff_partial
 	@tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL' || { echo "FAIL: the verdict is not SIGNOFF PARTIAL"; false; }
 	@! grep -q '^FAIL ' $(2).log || { echo "FAIL: a check failed"; false; }
 	@find $(2) -depth -type d -name obj -exec rm -rf {} +
+	@find $(2) -path '*/mutants/*' \( -name rtl.json -o -name '*.blif' \) -delete
 endef
 
 # Function
