@@ -357,9 +357,10 @@ Sign-off
 --------
 
 ``signoff run signoff/hotelier_bfd_1125mhz_lp.toml --record`` gave SIGNOFF
-PASS with 31 checks passed, and the same with ``--release`` at commit
-c285380. Both faults of the gates are caught by the bench
-(``write_gate_needs_read``, ``single_port_gate_reads_only``). The design
+PASS with 31 checks passed, and ``--release`` at commit c285380, where the
+record is committed, SIGNOFF PASS with 32 checks passed and nothing open.
+Both faults of the gates are caught by the bench (``write_gate_needs_read``,
+``single_port_gate_reads_only``). The design
 description's twelve runs pass, with 79 cycles an iteration, coverage is
 100% and the mutants 28 of 30 and 19 of 20. The equivalence check and the
 rtl check compare the routed netlist with release 2.2's RTL. The own checks
