@@ -368,5 +368,45 @@ pass: scan shift on 16 chains of at most 429 flops and capture, the region
 check, an SLVT share of 8.9%, 6 cycles from issue to update, and a LEF equal
 to release 2.1's.
 
+The release run's check lines (``--release`` at c285380):
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  crossings    7 of 7 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 106 s
+    PASS  coverage     3 of 3 items passed, 113 s
+    PASS  macros       11 of 11 items passed, 118 s
+    PASS  bench        16 of 16 items passed, 121 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   13 of 13 items passed, 136 s
+    PASS  design       14 of 14 items passed, 140 s
+    PASS  slack        42 of 42 items passed, 141 s
+    PASS  corners      11 of 11 items passed, 142 s
+    PASS  frozen       3 of 3 items passed, 166 s
+    PASS  lvs          7 of 7 items passed, 238 s
+    PASS  routing      5 of 5 items passed, 314 s
+    PASS  rtl          7 of 7 items passed, 353 s
+    PASS  clocks       16 of 16 items passed, 368 s
+    PASS  constrained  19 of 19 items passed, 368 s
+    PASS  exceptions   3 of 3 items passed, 368 s
+    PASS  sdc          21 of 21 items passed, 368 s
+    PASS  gatesim      24 of 24 items passed, 411 s
+    PASS  drc          3 of 3 items passed, 435 s
+    PASS  mutants      2 of 2 items passed, 478 s
+    PASS  power        4 of 4 items passed, 490 s
+    PASS  ir           2 of 2 items passed, 558 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 177 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hotelier_bfd_1125mhz_lp: 32 passed; not applicable: antenna, levels
+
 Not checked: ATPG, and timing of the SRAMs beyond their typical views, so
 every SRAM figure is an estimate.
