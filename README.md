@@ -137,7 +137,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: code table proof, sign-off function checks, flow through scan stitching with its checks, equivalence of the stitched netlist with the RTL, early sign-off, the own checks, and the flow on to the hand-off views with their checks and the scan capture test |
+| `make ci` | the test command: code table proof, sign-off function checks of every configuration, release 2.2's lock step, flow through scan stitching with its checks, equivalence of the stitched netlist with the RTL, early sign-off, the own checks, and the flow on to the hand-off views with their checks and the scan capture test |
 | `make synth`, `floorplan`, `place`, `groute` | the flow by stage, each redone only when its inputs change |
 | `make route`, `make final` | clock tree, routing, fill, ECO and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
@@ -162,13 +162,18 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 
 `.ci/run` installs what the checks use, checks that the design tools are
 installed, and runs `make ci` with an empty HOME. On a clean clone of
-commit 047ca8c it passed in 21 min 55 s, beside a `make signoff` run, and
-its build reached 1.34 GB at most (sampled every 15 s). It now also runs
-the bench-correction evidence and faults, the stop bench and its mutant,
-and release 2.1's function checks. Each sign-off run's simulator objects
-are deleted once it has passed, the unit benches keep only their
-executables, the views of the GDS and parasitics are hard links, and CI
-keeps only the stage DEFs that its checks read (`FLOW_KEEP_DEFS`).
+commit 4859eb8 it passed in 26 min 22 s, beside a `make signoff` run, and
+its build reached 1.29 GB at most (sampled every 15 s). Besides the flow
+and its checks it runs the bench-correction evidence and faults, the stop
+bench and its mutant, the function checks of every configuration (those of
+releases 2.1 and 2.2 side by side), and release 2.2's lock step on the
+design description's runs and the restore workload with its two faults.
+The commit before, which ran the function checks one after another and
+kept the mutant check's netlists, took 31 min 38 s and reached 1.36 GB.
+Each sign-off run's simulator objects and mutant netlists are deleted once
+it has passed, the unit benches keep only their executables, the views of
+the GDS and parasitics are hard links, and CI keeps only the stage DEFs
+that its checks read (`FLOW_KEEP_DEFS`).
 
 | Folder | Content |
 |---|---|
