@@ -210,8 +210,15 @@ release 2.1's. The layout, the routed netlist and the parasitics:
 Five releases rebuild
 ~~~~~~~~~~~~~~~~~~~~~
 
-No rebuild of all five releases from a clean clone has been measured yet.
-The last one, of 047ca8c, covers releases 1.0 to 2.1 (Release 2.1).
+``make signoff`` on a clean clone of 72e4746 with an empty HOME and the
+locked limits beside it took 103 minutes, partly beside two CI runs:
+SIGNOFF PASS for release 1.0 (31 checks), release 1.1 (32), release 2.0
+(32), release 2.1 (32) and release 2.2 (32), lock included in each, every
+own check passing on each layout, and the GDS, routed netlist and SPEF of
+all five releases with the sums of these notes. The later commits change
+documents and CI targets alone. CI (``.ci/run`` on a clean clone of
+4859eb8 with an empty HOME) passed in 26 min 22 s beside it, with its
+build at 1.29 GB at most.
 
 Open and estimated
 ~~~~~~~~~~~~~~~~~~

@@ -151,7 +151,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make grade-lp-lockstep-runs`, `grade-lp-lockstep-regress`, `grade-lp-lockstep-late`, `grade-lp-lockstep-open`, `grade-lp-duty` | release 2.2 beside release 2.1 in lock step: the design description's runs and the restore workload, the 96-seed regression, a gate a cycle late and gates held open that must be caught, and each SRAM pin's access duty |
 | `make grade-lp-macro-clocks`, `grade-lp-pictures` | release 2.2's SRAM clocks against their flip-flops at SS and FF, and its pictures in runs/ |
 | `make stop-quiet`, `stop-quiet-mutant` | the white-box bench of the quiet window after stop, and the mutant that it kills |
-| `make signoff` | all five releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout; the last clean-clone rebuild measured is that of 047ca8c, before release 2.2 (four releases, 72 minutes, SIGNOFF PASS for all four and every sum of [doc/releases.rst](doc/releases.rst)) |
+| `make signoff` | all five releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout; on a clean clone of 72e4746 with an empty HOME, 103 minutes partly beside CI runs, with SIGNOFF PASS for all five and every sum of [doc/releases.rst](doc/releases.rst) |
 | `make handoff` | copies the views that the level above reads into `views/` |
 | `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the hand-off constraints, the timing models and the pin map against the routed layout |
 | `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
