@@ -149,9 +149,16 @@ if {!$wrong} {
 }
 
 # Macro orientation and position by kind
-# Channel SRAMs stand on the west edge with the codeword pins between them, checkpoint SRAMs
-# at the north-west corner, all turned MY so that their pins face east. The 1R1W SRAMs stand
-# on the south edge in pairs, MY then R0, whose pins face a shared channel.
+# Channel SRAMs stand on the west edge with the codeword pins between them, or both below the
+# pins where a grade sets channel_srams_below_pins, turned MY so that their pins face east.
+# Checkpoint SRAMs stand at the north-west corner, turned as checkpoint_orients gives, MY for
+# both unless a grade says otherwise. The 1R1W SRAMs stand on the south edge in pairs, MY then
+# R0, whose pins face a shared channel.
+foreach {name value} {checkpoint_orients {MY MY} channel_srams_below_pins 0} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 proc expect {condition text} {
     if {[uplevel 1 [list expr $condition]]} {
         pass $text
@@ -171,17 +178,22 @@ lassign $macros(chan) chan_low chan_high
 expect {[$chan_low getOrient] eq "MY" && [$chan_high getOrient] eq "MY"} "channel SRAMs turned MY"
 expect {[[$chan_low getBBox] xMin] == [$core xMin] && [[$chan_high getBBox] xMin] == [$core xMin]} \
     "channel SRAMs on the west edge"
-expect {[[$chan_low getBBox] yMax] <= $codeword_low && [[$chan_high getBBox] yMin] >= $codeword_high} \
-    "channel SRAMs below and above the codeword pins"
+if {$channel_srams_below_pins} {
+    expect {[[$chan_low getBBox] yMax] <= [[$chan_high getBBox] yMin] && [[$chan_high getBBox] yMax] <= $codeword_low} \
+        "channel SRAMs both below the codeword pins"
+} else {
+    expect {[[$chan_low getBBox] yMax] <= $codeword_low && [[$chan_high getBBox] yMin] >= $codeword_high} \
+        "channel SRAMs below and above the codeword pins"
+}
 set corner_ok 1
-foreach inst $macros(ckpt) {
+foreach inst $macros(ckpt) orient $checkpoint_orients {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "MY" || [$core yMax] - [$box yMax] > round(0.54 * $grid) ||
+    if {[$inst getOrient] ne $orient || [$core yMax] - [$box yMax] > round(0.54 * $grid) ||
         [$box xMin] - [$core xMin] > [$core dx] / 3} {
         set corner_ok 0
     }
 }
-expect {$corner_ok} "checkpoint SRAMs at the north-west corner, turned MY"
+expect {$corner_ok} "checkpoint SRAMs at the north-west corner, turned [join $checkpoint_orients {, }]"
 set south [lsort -integer -index 0 [lmap inst [concat $macros(dec) $macros(osc)] {
     list [[$inst getBBox] xMin] $inst
 }]]
@@ -207,11 +219,19 @@ foreach region [$block getRegions] {
 if {![dict exists $regions lanes] || ![dict exists $regions register_file]} {
     fail "regions lanes and register_file not found, only [dict keys $regions]"
 } else {
-    set lanes_box [lindex [[dict get $regions lanes] getBoundaries] 0]
-    set file_box [lindex [[dict get $regions register_file] getBoundaries] 0]
-    set shared [expr {min([$lanes_box xMax], [$file_box xMax]) - max([$lanes_box xMin], [$file_box xMin])}]
-    expect {([$file_box yMin] == [$lanes_box yMax] || [$file_box yMax] == [$lanes_box yMin]) && $shared > 0} \
-        "register file region [box_text $file_box] abuts the lane region [box_text $lanes_box]"
+    # A grade's regions may take more than one box, and a box of each must abut.
+    set lanes_boxes [[dict get $regions lanes] getBoundaries]
+    set file_boxes [[dict get $regions register_file] getBoundaries]
+    set abutting 0
+    foreach lanes_box $lanes_boxes {
+        foreach box $file_boxes {
+            set shared [expr {min([$lanes_box xMax], [$box xMax]) - max([$lanes_box xMin], [$box xMin])}]
+            if {([$box yMin] == [$lanes_box yMax] || [$box yMax] == [$lanes_box yMin]) && $shared > 0} {
+                set abutting 1
+            }
+        }
+    }
+    expect {$abutting} "register file region [join [lmap box $file_boxes { box_text $box }] { and }] abuts the lane region [join [lmap box $lanes_boxes { box_text $box }] { and }]"
     # A flop counts as inside when its centre is, since global placement is not yet legal.
     set storage 0
     set outside 0
@@ -224,8 +244,13 @@ if {![dict exists $regions lanes] || ![dict exists $regions register_file]} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$group eq "NULL" || [$group getName] ne "register_file" ||
-            $x < [$file_box xMin] || $x > [$file_box xMax] || $y < [$file_box yMin] || $y > [$file_box yMax]} {
+        set inside 0
+        foreach box $file_boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside 1
+            }
+        }
+        if {$group eq "NULL" || [$group getName] ne "register_file" || !$inside} {
             incr outside
             if {$outside <= 5} {
                 puts "  [$inst getName] at [box_text $box] is outside the register file region"

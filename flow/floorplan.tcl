@@ -57,6 +57,20 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Arrangement settings that only some grades give
+# checkpoint_orients turns the checkpoint SRAMs, west to east. channel_srams_below_pins stacks
+# both channel SRAMs below the codeword pins. pin_order_table names a table of an earlier layout
+# whose order along each edge the pins keep. register_file_clear_of_checkpoints lets the register
+# file band rise past the checkpoint SRAMs' halo only east of them, and lanes_clear_of_west_column
+# the lane band reach west only below the west column's upper SRAM. suspect_scan_region names the
+# cells that a region beside the oscillation counter SRAMs takes.
+foreach {name value} {checkpoint_orients {MY MY} channel_srams_below_pins 0 pin_order_table {}
+                      register_file_clear_of_checkpoints 0 lanes_clear_of_west_column 0 suspect_scan_region {}} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
 # Find macros by kind
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
@@ -84,20 +98,33 @@ set regfile_height [microns [$regfile getHeight]]
 # Place checkpoint SRAMs at the north-west corner
 # MY turns the pins, which the kit puts on the west edge, to face east. A row is left spare at
 # the top, since place_macro puts the pins on tracks and may move a macro up.
+# A grade can turn the second one R0, so that both face the channel between them.
 set ckpt_bottom [expr {$core_top - $ram_height - $row_height}]
 set x $core_left
-foreach inst $macros(ckpt) {
-    place_macro -macro_name [$inst getName] -location [list $x $ckpt_bottom] -orientation MY
+foreach inst $macros(ckpt) orient $checkpoint_orients {
+    place_macro -macro_name [$inst getName] -location [list $x $ckpt_bottom] -orientation $orient
     set x [expr {$x + $ram_width + $macro_channel}]
 }
 set ckpt_right [expr {$x - $macro_channel}]
 
 # Place channel SRAMs on the west edge, around the codeword pins
+# A grade can stack both below the pins, which then face the west end of the lane band.
 set chan_low_top [expr {$core_bottom + $ram_height}]
 set chan_high_bottom [expr {$ckpt_bottom - 2 * $macro_halo - $ram_height}]
+if {$channel_srams_below_pins} {
+    set chan_high_bottom [expr {$chan_low_top + 2 * $macro_halo}]
+}
 place_macro -macro_name [[lindex $macros(chan) 0] getName] -location [list $core_left $core_bottom] -orientation MY
 place_macro -macro_name [[lindex $macros(chan) 1] getName] -location [list $core_left $chan_high_bottom] -orientation MY
 set west_column_right [expr {$core_left + $ram_width}]
+set codeword_low [expr {$chan_low_top + $macro_halo}]
+set codeword_high [expr {$chan_high_bottom - $macro_halo}]
+set west_upper_bottom $chan_high_bottom
+if {$channel_srams_below_pins} {
+    set codeword_low [expr {$chan_high_bottom + $ram_height + $macro_halo}]
+    set codeword_high [expr {$ckpt_bottom - $macro_halo}]
+    set west_upper_bottom $ckpt_bottom
+}
 
 # Place working decision and oscillation SRAMs along the south edge
 # Pairs stand mirrored (MY, then R0) so that their pins face a shared channel opening north. The
@@ -157,7 +184,7 @@ foreach kind [array names macros] {
 # second half.
 set side_names {west left east right north top south bottom}
 set pin_ranges [dict create \
-    west [list [expr {$chan_low_top + $macro_halo}] [expr {$chan_high_bottom - $macro_halo}]] \
+    west [list $codeword_low $codeword_high] \
     east [list $core_bottom $core_top] \
     north [list [expr {$ckpt_right + $macro_halo}] $core_right] \
     south [list [expr {$gap_left + $macro_halo}] [expr {$gap_right - $macro_halo}]] \
@@ -179,7 +206,84 @@ foreach {side patterns} $pin_sides {
         }
     }
 }
-if {$pin_table eq ""} {
+if {$pin_table eq "" && $pin_order_table ne ""} {
+    # Keep each edge's pin order from an earlier layout's table
+    # Each group's pins are spread evenly, in the table's order along the edge and each on a track
+    # of its layer, over the stretch that they held in the table where it lies in the group's range
+    # and still gives them three tracks each, else over the whole range.
+    set order {}
+    set file [open $pin_order_table]
+    while {[gets $file line] >= 0} {
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lassign $line name layer x y
+            dict set order $name [list $layer $x $y]
+        }
+    }
+    close $file
+    set die_box [$block getDieArea]
+    set die_right [microns [$die_box xMax]]
+    set die_top [microns [$die_box yMax]]
+    set tech [[ord::get_db] getTech]
+    set placed_pins 0
+    dict for {group names} $pin_groups {
+        lassign [dict get $pin_ranges $group] low high
+        set side [lindex [split $group _] 0]
+        set vertical_edge [expr {$side in {west east}}]
+        set ranked {}
+        foreach name $names {
+            if {![dict exists $order $name]} {
+                error "$pin_order_table has no pin $name"
+            }
+            lassign [dict get $order $name] layer x y
+            lappend ranked [list $name $layer [expr {$vertical_edge ? $y : $x}]]
+        }
+        set ranked [lsort -real -index 2 $ranked]
+        set layer [lindex $ranked 0 1]
+        set track_grid [$block findTrackGrid [$tech findLayer $layer]]
+        set all_tracks [expr {$vertical_edge ? [$track_grid getGridY] : [$track_grid getGridX]}]
+        set count [llength $ranked]
+        set old_low [expr {max($low, [lindex $ranked 0 2])}]
+        set old_high [expr {min($high, [lindex $ranked end 2])}]
+        set held 0
+        foreach track $all_tracks {
+            if {[microns $track] >= $old_low && [microns $track] <= $old_high} {
+                incr held
+            }
+        }
+        if {$held > 3 * ($count - 1)} {
+            set low $old_low
+            set high $old_high
+        }
+        set tracks {}
+        foreach track $all_tracks {
+            if {[microns $track] >= $low && [microns $track] <= $high} {
+                lappend tracks $track
+            }
+        }
+        set step [expr {double([llength $tracks] - 1) / max(1, $count - 1)}]
+        if {$step < 3} {
+            error [format "pins %s: %d pins on %d tracks from %.2f to %.2f" $group $count [llength $tracks] $low $high]
+        }
+        set index 0
+        foreach item $ranked {
+            lassign $item name layer
+            set track [microns [lindex $tracks [expr {int(round($index * $step))}]]]
+            set size [expr {$vertical_edge ? {0.084 0.024} : {0.024 0.084}}]
+            set location [dict get [list west [list 0.042 $track] east [list [expr {$die_right - 0.042}] $track] \
+                                         north [list $track [expr {$die_top - 0.042}]] south [list $track 0.042]] $side]
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+            foreach bpin [[$block findBTerm $name] getBPins] {
+                $bpin setPlacementStatus PLACED
+            }
+            incr index
+            incr placed_pins
+        }
+        puts [format "Pins %s: %d from %.2f to %.2f in the order of %s" $group $count $low $high $pin_order_table]
+    }
+    if {$placed_pins != [llength [dict keys $order]]} {
+        error "placed $placed_pins pins of the [llength [dict keys $order]] in $pin_order_table"
+    }
+} elseif {$pin_table eq ""} {
     dict for {group names} $pin_groups {
         lassign [dict get $pin_ranges $group] low high
         set edge [dict get $side_names [lindex [split $group _] 0]]
@@ -274,10 +378,13 @@ proc region_cells_area {pattern} {
     }
     return $area
 }
-proc make_region {name pattern left bottom right top} {
+proc make_region {name pattern boxes} {
     set block [top_block]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    foreach box $boxes {
+        lassign $box left bottom right top
+        odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    }
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region $name]
     set count 0
@@ -285,7 +392,9 @@ proc make_region {name pattern left bottom right top} {
         $group addInst $inst
         incr count
     }
-    puts [format "Region %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name $count $left $bottom $right $top]
+    foreach box $boxes {
+        puts [format "Region %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name $count {*}$box]
+    }
 }
 set region_left $datapath_left
 set region_right [expr {$core_right - $macro_channel}]
@@ -296,14 +405,47 @@ set lanes_density [expr {$lanes_density eq "" ? $region_density : $lanes_density
 set lanes_left [expr {$lanes_reach_west ? $west_column_right + $macro_halo : $region_left}]
 set lanes_height [expr {[region_cells_area $region_lanes] / $lanes_density / ($region_right - $lanes_left)}]
 set lanes_top [expr {$row_height * round(($lanes_bottom + $lanes_height) / $row_height)}]
-# A lane band that reaches west must stay below the upper channel SRAM, whose pins face its west end.
-if {$lanes_reach_west && $lanes_top > $chan_high_bottom} {
-    error [format "lane band top %.2f um rises beside the upper channel SRAM at %.2f um" $lanes_top $chan_high_bottom]
+set lanes_boxes [list [list $lanes_left $lanes_bottom $region_right $lanes_top]]
+
+# A lane band that reaches west must stay below the west column's upper SRAM.
+# A grade can let the band reach west only below that SRAM's halo. The band then rises by the
+# area of the corner that it leaves.
+set west_clearance_bottom [expr {$row_height * floor(($west_upper_bottom - $macro_halo) / $row_height)}]
+if {$lanes_reach_west && $lanes_top > $west_upper_bottom && $lanes_clear_of_west_column} {
+    set corner_area [expr {($region_left - $lanes_left) * ($lanes_top - $west_clearance_bottom)}]
+    set lanes_top [expr {$row_height * round(($lanes_top + $corner_area / ($region_right - $region_left)) / $row_height)}]
+    set lanes_boxes [list [list $lanes_left $lanes_bottom $region_right $west_clearance_bottom] \
+                         [list $region_left $west_clearance_bottom $region_right $lanes_top]]
+} elseif {$lanes_reach_west && $lanes_top > $west_upper_bottom} {
+    error [format "lane band top %.2f um rises beside the west column's upper SRAM at %.2f um" $lanes_top $west_upper_bottom]
 }
-set register_file_height [expr {[region_cells_area $region_register_file] / $region_density / $region_width}]
-set register_file_top [expr {$row_height * round(($lanes_top + $register_file_height) / $row_height)}]
-make_region lanes $region_lanes $lanes_left $lanes_bottom $region_right $lanes_top
-make_region register_file $region_register_file $region_left $lanes_top $region_right $register_file_top
+set register_file_area [expr {[region_cells_area $region_register_file] / $region_density}]
+set register_file_top [expr {$row_height * round(($lanes_top + $register_file_area / $region_width) / $row_height)}]
+set register_file_boxes [list [list $region_left $lanes_top $region_right $register_file_top]]
+
+# Keep the register file band clear of the checkpoint SRAMs where a grade asks
+# The band then takes the full width up to the SRAMs' halo and only the width east of them above.
+set ckpt_clearance_bottom [expr {$row_height * floor(($ckpt_bottom - $macro_halo) / $row_height)}]
+if {$register_file_clear_of_checkpoints && $register_file_top > $ckpt_clearance_bottom} {
+    set upper_left [expr {$ckpt_right + $macro_halo}]
+    set upper_area [expr {$register_file_area - $region_width * ($ckpt_clearance_bottom - $lanes_top)}]
+    set register_file_top [expr {$row_height * round(($ckpt_clearance_bottom + $upper_area / ($region_right - $upper_left)) / $row_height)}]
+    set register_file_boxes [list [list $region_left $lanes_top $region_right $ckpt_clearance_bottom] \
+                                 [list $upper_left $ckpt_clearance_bottom $region_right $register_file_top]]
+}
+make_region lanes $region_lanes $lanes_boxes
+make_region register_file $region_register_file $register_file_boxes
+
+# Keep the suspect scan beside the oscillation counter SRAMs where a grade asks
+# The scan reads all four counter SRAMs during a restore. Left free in a smaller core, a third of
+# it spread over the SRAM row below the lanes, and its wires overflowed M6, the only horizontal
+# layer over the SRAMs. Its region takes the codeword pin opening of the west column and the gap
+# in the SRAM row, where it stood in the larger outline.
+if {$suspect_scan_region ne ""} {
+    make_region suspect_scan $suspect_scan_region [list \
+        [list $core_left [expr {$chan_low_top + $macro_halo}] $west_column_right [expr {$chan_high_bottom - $macro_halo}]] \
+        [list [expr {$gap_left + $macro_halo}] $core_bottom [expr {$gap_right - $macro_halo}] [expr {$core_bottom + $regfile_height}]]]
+}
 
 # Keep logic out of the SRAM channels
 # Each channel carries the pins of two SRAMs, which leave it through its mouth. Global placement
