@@ -238,6 +238,25 @@ if {[info exists buffered_constant_ports]} {
 # Repair setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold at the SRAM inputs first where a grade sets sram_hold_first
+# An SRAM data pin takes a chain of about five hold buffers for its 50 ps hold time. A register
+# input on the same net that also misses hold when the repair starts is put behind the whole
+# chain, and pays about 200 ps of setup at the slow corner for a few ps of hold. The hold checks
+# of the registers, clock gates and outputs are set aside for this pass, so that each chain
+# drives its SRAM pins alone, and the second pass repairs them.
+if {[info exists sram_hold_first] && $sram_hold_first} {
+    set hold_aside [all_outputs]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend hold_aside [get_cells [$inst getName]]
+        }
+    }
+    set_false_path -hold -to $hold_aside
+    repair_timing -hold -hold_margin $hold_margin
+    unset_path_exceptions -hold -to $hold_aside
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
