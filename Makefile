@@ -58,6 +58,7 @@ include eco/eco.mk
 include grade_1125mhz/grade.mk
 include grade_1125mhz_eco/eco.mk
 include grade_1125mhz_lp/lp.mk
+include grade_1125mhz_compact/compact.mk
 
 # Synthesis
 $(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) $(FUNC_SDCS) FORCE
@@ -233,6 +234,7 @@ pictures: $(B)/final.png $(B)/congestion.png
 # Regression, proofs, scan capture, views and path reports
 -include tools/regress.mk tools/mutants.mk tools/capture.mk
 -include checks/capture.mk checks/views.mk checks/paths.mk checks/faults.mk
+include checks/pin_order.mk checks/area.mk checks/clock_compare.mk
 
 # Pin map of the integration notes, generated from the routed DEF and the constraints
 .PHONY: pin-map check-pin-map
