@@ -193,7 +193,7 @@ foreach inst $macros(ckpt) orient $checkpoint_orients {
         set corner_ok 0
     }
 }
-expect {$corner_ok} "checkpoint SRAMs at the north-west corner, turned [join $checkpoint_orients {, }]"
+expect {$corner_ok} "checkpoint SRAMs at the north-west corner, turned [join [lsort -unique $checkpoint_orients] { and }]"
 set south [lsort -integer -index 0 [lmap inst [concat $macros(dec) $macros(osc)] {
     list [[$inst getBBox] xMin] $inst
 }]]
