@@ -153,7 +153,9 @@ if {!$wrong} {
 # pins where a grade sets channel_srams_below_pins, turned MY so that their pins face east.
 # Checkpoint SRAMs stand at the north-west corner, turned as checkpoint_orients gives, MY for
 # both unless a grade says otherwise. The 1R1W SRAMs stand on the south edge in pairs, MY then
-# R0, whose pins face a shared channel.
+# R0, whose pins face a shared channel. With release 3.0's settings, release 2.2's stitched layout
+# fails "channel SRAMs both below the codeword pins" and "checkpoint SRAMs at the north-west
+# corner, turned MY and R0".
 foreach {name value} {checkpoint_orients {MY MY} channel_srams_below_pins 0} {
     if {![info exists $name]} {
         set $name $value
