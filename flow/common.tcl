@@ -139,3 +139,15 @@ proc report_thresholds {} {
         puts [format "Threshold %-3s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
     }
 }
+
+# Flip-flops and latches of the standard cells, without the macros
+proc flip_flops {} {
+    set cells {}
+    foreach inst [[top_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend cells [get_cells [$inst getName]]
+        }
+    }
+    return $cells
+}

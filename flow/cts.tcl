@@ -186,6 +186,39 @@ proc clock_driver {net} {
 if {![info exists sram_gate_levels]} {
     set sram_gate_levels 1
 }
+
+# Give an SRAM's gates a copy of the tree buffer that they would hang on, where a grade asks
+# A gate beside its SRAM adds up to 30 um of wire to a net high in the tree, and every register
+# below that net was clocked later for it: the west branch of release 3.0's first layouts carried
+# eight gates and its registers arrived 18 ps after the mean. The copy stands beside the buffer,
+# on the same input net, and drives the SRAM's gates alone.
+proc sram_gate_driver_copy {gate driver} {
+    global sram_gate_copies
+    set sram ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sram [regsub {[./]u_macro$} [[$iterm getInst] getName] {}]
+        }
+    }
+    set key "$sram [$driver getName]"
+    if {![info exists sram_gate_copies] || ![dict exists $sram_gate_copies $key]} {
+        set block [top_block]
+        set name "${sram}_gate_clock"
+        for {set copies 1} {[$block findNet $name] ne "NULL"} {incr copies} {
+            set name "${sram}_gate_clock_$copies"
+        }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set copy [odb::dbInst_create $block [$driver getMaster] "${name}_buffer"]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        lassign [$driver getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        dict set sram_gate_copies $key $net
+    }
+    dict get $sram_gate_copies $key
+}
 foreach item $sram_gate_clocks {
     lassign $item gate old_net
     set port [buffered_port $old_net]
@@ -203,6 +236,11 @@ foreach item $sram_gate_clocks {
             break
         }
         set net [[$driver findITerm A] getNet]
+    }
+    set driver [clock_driver $net]
+    if {[info exists sram_gate_driver_copies] && $sram_gate_driver_copies && $driver ne "NULL" &&
+        [string match BUF* [[$driver getMaster] getName]]} {
+        set net [sram_gate_driver_copy $gate $driver]
     }
     [$gate findITerm CLK] connect $net
     puts [format "%s on %s, %d levels above the output of %s, %.1f um away" [$gate getName] [$net getName] \
@@ -246,13 +284,7 @@ repair_timing -setup -setup_margin $setup_margin
 # of the registers, clock gates and outputs are set aside for this pass, so that each chain
 # drives its SRAM pins alone, and the second pass repairs them.
 if {[info exists sram_hold_first] && $sram_hold_first} {
-    set hold_aside [all_outputs]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isSequential] && ![$master isBlock]} {
-            lappend hold_aside [get_cells [$inst getName]]
-        }
-    }
+    set hold_aside [concat [all_outputs] [flip_flops]]
     set_false_path -hold -to $hold_aside
     repair_timing -hold -hold_margin $hold_margin
     unset_path_exceptions -hold -to $hold_aside
