@@ -58,6 +58,12 @@ set spare_width [expr {max($spare_gate_width, $spare_flop_width)}]
 set spare_wanted [expr {max(1, round($spare_share * $spare_counted))}]
 set clusters_wanted [expr {($spare_wanted + $spare_cluster_size - 1) / $spare_cluster_size}]
 
+# A grade can fix the number of clusters, so that a later layout has an earlier one's spares.
+# The grid then grows until that many fit, and only that many are made, in grid order.
+if {[info exists spare_cluster_count]} {
+    set clusters_wanted $spare_cluster_count
+}
+
 # Collect rows, keep-outs and regions
 set spare_site [[lindex [$block getRows] 0] getSite]
 set site_width [$spare_site getWidth]
@@ -150,6 +156,9 @@ for {set points $clusters_wanted} {1} {incr points} {
         }
     }
     if {[llength $spare_places] >= $clusters_wanted} {
+        if {[info exists spare_cluster_count]} {
+            set spare_places [lrange $spare_places 0 [expr {$spare_cluster_count - 1}]]
+        }
         break
     }
     if {$points > 100 * $clusters_wanted} {
