@@ -65,7 +65,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # the lane band reach west only below the west column's upper SRAM. suspect_scan_region names the
 # cells that a region beside the oscillation counter SRAMs takes.
 foreach {name value} {checkpoint_orients {MY MY} channel_srams_below_pins 0 pin_order_table {}
-                      register_file_clear_of_checkpoints 0 lanes_clear_of_west_column 0 suspect_scan_region {}} {
+                      register_file_clear_of_checkpoints 0 lanes_clear_of_west_column 0 suspect_scan_region {}
+                      suspect_scan_areas {codeword_opening row_gap}} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -441,10 +442,12 @@ make_region register_file $region_register_file $register_file_boxes
 # it spread over the SRAM row below the lanes, and its wires overflowed M6, the only horizontal
 # layer over the SRAMs. Its region takes the codeword pin opening of the west column and the gap
 # in the SRAM row, where it stood in the larger outline.
+# suspect_scan_areas names the areas that the region takes, of the two.
 if {$suspect_scan_region ne ""} {
-    make_region suspect_scan $suspect_scan_region [list \
-        [list $core_left [expr {$chan_low_top + $macro_halo}] $west_column_right [expr {$chan_high_bottom - $macro_halo}]] \
-        [list [expr {$gap_left + $macro_halo}] $core_bottom [expr {$gap_right - $macro_halo}] [expr {$core_bottom + $regfile_height}]]]
+    set areas [dict create \
+        codeword_opening [list $core_left $codeword_low $west_column_right $codeword_high] \
+        row_gap [list [expr {$gap_left + $macro_halo}] $core_bottom [expr {$gap_right - $macro_halo}] [expr {$core_bottom + $regfile_height}]]]
+    make_region suspect_scan $suspect_scan_region [lmap area $suspect_scan_areas { dict get $areas $area }]
 }
 
 # Keep logic out of the SRAM channels
