@@ -17,7 +17,9 @@ import sys
 
 MEMORY = re.compile(r"^u_(chan|ckpt|dec|osc)_mem(\d+)[./]u_macro$")
 MEMORY_NAMES = {"chan": "channel", "ckpt": "checkpoint", "dec": "decision", "osc": "oscillation counter"}
-REGION_NAMES = {"lanes": ("flip lanes", "#40d8ff"), "register_file": ("syndrome register file", "#ffb040")}
+REGION_NAMES = {"lanes": ("flip lanes", "#40d8ff"), "register_file": ("syndrome register file", "#ffb040"),
+                "suspect_scan": ("suspect scan", "#ff60c0")}
+OPTIONAL_REGIONS = {"suspect_scan"}
 TURNED = ("W", "E", "FW", "FE")
 
 
@@ -49,7 +51,7 @@ def read_def(path):
             die = numbers[:4]
         elif section == "REGIONS" and words[0] == "-":
             numbers = [int(word) for word in re.findall(r"-?\d+", line)]
-            regions[words[1]] = numbers[:4]
+            regions[words[1]] = [numbers[index:index + 4] for index in range(0, len(numbers) - 3, 4)]
         elif section == "COMPONENTS" and words[0] == "-" and MEMORY.match(words[1].replace("\\", "")):
             place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
             if not place:
@@ -123,16 +125,21 @@ def main():
     shapes, texts = [], []
 
     # Outline and name the regions
+    # A region of several boxes is named in its largest one. The suspect scan region is drawn only
+    # where a layout has one.
     for name, (label, colour) in REGION_NAMES.items():
         if name not in regions:
+            if name in OPTIONAL_REGIONS:
+                continue
             fail(f"no region {name} in {arguments.def_file}")
-        x0, y0, x1, y1 = regions[name]
-        (px0, py1), (px1, py0) = point(x0, y0), point(x1, y1)
-        shapes += ["-fill", "none", "-stroke", colour, "-strokewidth", "5",
-                   "-draw", f"rectangle {px0:.0f},{py0:.0f} {px1:.0f},{py1:.0f}"]
+        for x0, y0, x1, y1 in regions[name]:
+            (px0, py1), (px1, py0) = point(x0, y0), point(x1, y1)
+            shapes += ["-fill", "none", "-stroke", colour, "-strokewidth", "5",
+                       "-draw", f"rectangle {px0:.0f},{py0:.0f} {px1:.0f},{py1:.0f}"]
+            print(f"Region {name}: ({x0 / units:.2f} {y0 / units:.2f}) ({x1 / units:.2f} {y1 / units:.2f})")
+        x0, y0, x1, y1 = max(regions[name], key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
         texts += ["-fill", colour, "-undercolor", "#000000c0", "-pointsize", "44",
                   "-annotate", "0x0" + centre((x0 + x1) / 2, (y0 + y1) / 2), f" {label} "]
-        print(f"Region {name}: ({x0 / units:.2f} {y0 / units:.2f}) ({x1 / units:.2f} {y1 / units:.2f})")
 
     # Mark the codeword input on the west edge and the decoded output on the east edge
     for prefix, label, west in (("cw_", "codeword in", True), ("dec_", "decoded out", False)):
