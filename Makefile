@@ -214,7 +214,7 @@ clean:
 SIGNOFF_OUT := build/signoff/$(TOP)
 .PHONY: signoff signoff-run signoff-own pictures
 
-signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff grade-lp-signoff
+signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff grade-lp-signoff grade-compact-signoff
 
 signoff-run: signoff-files
 	signoff run signoff/hotelier_bfd.toml --out $(SIGNOFF_OUT)
@@ -237,12 +237,14 @@ pictures: $(B)/final.png $(B)/congestion.png
 include checks/pin_order.mk checks/area.mk checks/clock_compare.mk
 
 # Pin map of the integration notes, generated from the routed DEF and the constraints
+# A release with a footprint of its own names its own pin map.
+PIN_MAP ?= doc/pin_map.rst
 .PHONY: pin-map check-pin-map
 pin-map: $(B)/6_final.def constraints/func.sdc scripts/pin_map.py
-	python3 scripts/pin_map.py --def $(B)/6_final.def
+	python3 scripts/pin_map.py --def $(B)/6_final.def --out $(PIN_MAP)
 
 check-pin-map: $(B)/6_final.def constraints/func.sdc scripts/pin_map.py
-	python3 scripts/pin_map.py --def $(B)/6_final.def --check
+	python3 scripts/pin_map.py --def $(B)/6_final.def --out $(PIN_MAP) --check
 
 # The sign-off compares the committed hand-off views with freshly built ones
 signoff-files: $(addprefix $(V)/,$(HANDOFF_VIEWS))

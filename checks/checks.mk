@@ -27,7 +27,7 @@ include tools/sim.mk
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
 .PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff ci-spares
 
-ci: ci-code-table stop-quiet stop-quiet-mutant ci-function ci-eco ci-grade ci-grade-eco-lp ci-grade-lp-lockstep ci-flow ci-equiv ci-early ci-own-checks ci-handoff
+ci: ci-code-table stop-quiet stop-quiet-mutant ci-function ci-eco ci-grade ci-grade-eco-lp ci-grade-lp-lockstep ci-grade-compact ci-flow ci-equiv ci-early ci-own-checks ci-handoff
 	@echo "ci: all checks passed"
 
 # Code table

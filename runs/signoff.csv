@@ -29,6 +29,21 @@ hotelier_bfd_1125mhz,setup_slack_ns,0.051655
 hotelier_bfd_1125mhz,synth_cells,34770
 hotelier_bfd_1125mhz,timed_endpoints,27898
 hotelier_bfd_1125mhz,wire_length_um,481808
+hotelier_bfd_1125mhz_compact,bench_cycles,12483
+hotelier_bfd_1125mhz_compact,bench_iteration_cycles,79
+hotelier_bfd_1125mhz_compact,cell_area_um2,6240.09
+hotelier_bfd_1125mhz_compact,core_area_um2,13532.7
+hotelier_bfd_1125mhz_compact,die_area_um2,14571.7
+hotelier_bfd_1125mhz_compact,excepted_endpoints,500
+hotelier_bfd_1125mhz_compact,exceptions,23
+hotelier_bfd_1125mhz_compact,hold_slack_ns,0.010825
+hotelier_bfd_1125mhz_compact,max_delays_ns,14.889
+hotelier_bfd_1125mhz_compact,period_ns,0.889
+hotelier_bfd_1125mhz_compact,power_mw,72.9155
+hotelier_bfd_1125mhz_compact,setup_slack_ns,0.037311
+hotelier_bfd_1125mhz_compact,synth_cells,35079
+hotelier_bfd_1125mhz_compact,timed_endpoints,27930
+hotelier_bfd_1125mhz_compact,wire_length_um,487252
 hotelier_bfd_1125mhz_eco,bench_cycles,12483
 hotelier_bfd_1125mhz_eco,bench_iteration_cycles,79
 hotelier_bfd_1125mhz_eco,cell_area_um2,6086.9
