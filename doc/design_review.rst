@@ -125,3 +125,70 @@ the requirements, and is handled the same way.
        for a new request, and the minimum core reset covers the time for the
        fabric side to capture the data and drop its request.
      - run ``test=core_reset`` and ``test=reset_min``
+
+Release 3.0 plan
+----------------
+
+The plan of release 3.0, release 2.2's function at 889 ps and at most 77.0
+mW in a die of at most 14,575 um2, was read against the requirements and
+releases 2.0 to 2.2 before work on it began. Its cases C1 to C5 are handled
+the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - At 14,575 um2 the core is about 13,540 um2. The macros, their halos
+       and the channels kept clear of cells leave about 8,340 um2 for about
+       5,460 um2 of cells at the start of placement and 6,190 um2 after
+       repair, above the placement density of 0.66, and all six overflowing
+       edges of run 08 lie in those channels.
+     - The area plan in the specification (Release 3.0) budgets the cell
+       area region by region, net of macros, halos and channels, and the
+       tracks per layer at each channel mouth and over the SRAMs. No
+       channel is narrowed.
+     - the area and track tables of runs/09 (``make grade-compact-area``),
+       and the placement and global-route figures of each floorplan tried
+   * - C2
+     - At a core height of about 97.7 um the upper channel SRAM stands
+       beside the lane band's west end, and the register file band runs
+       into the second checkpoint SRAM. The floorplan check holds release
+       2.x's arrangement.
+     - Both channel SRAMs stand below the codeword pins, the register file
+       band rises past the checkpoint SRAMs only east of them, and the
+       second checkpoint SRAM turns R0. These are settings of release 3.0
+       alone, and the floorplan check follows them.
+     - the floorplan check on release 3.0's stitched layout, and releases
+       2.x's checks, unchanged
+   * - C3
+     - An attempt stopped at global route for overflow alone would give up
+       the die area goal, though every earlier release cleared its overflow
+       in detailed routing. "The smallest outline that signs off" has no
+       step, and ``--release`` allows nothing open.
+     - An attempt counts as missed only on a result of routing or sign-off.
+       A fallback steps the die up by 2% of the frozen die and takes the
+       first step that signs off, and a release with die_area_um2 in
+       pending is SIGNOFF OPEN without ``--release``.
+     - the table of attempts in runs/09 and the sign-off record
+   * - C4
+     - Runs 06 and 08 share floorplan, pins and outline. In release 3.0 the
+       pins move and the tree is built again, so a margin recovered there
+       cannot be told from the new geometry.
+     - The cause was found on release 2.2's database beside run 06's and
+       confirmed by a rebuild of run 08's floorplan with only the hold
+       repair changed (``make grade-hold-first``), then carried into
+       release 3.0.
+     - runs/09, cause of the lost port margin, and release 3.0's port groups
+       beside runs 06 and 08
+   * - C5
+     - CI takes 26 min 22 s and 1.29 GB with five releases, and release
+       3.0's bench, coverage and mutants on release 2.2's unchanged RTL
+       would add minutes and no evidence.
+     - With the RTL unchanged, CI adds only release 3.0's lock and design
+       checks and the pin order check's case with a swapped pair.
+     - the CI time and build size in the README

@@ -700,3 +700,59 @@ access pattern more than before: a stream that kept every SRAM busy in
 every cycle would come back to about release 2.1's power, and the restore
 workload, whose register files are busier, is the higher of the two
 measured.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2's function, clock and ports in a smaller
+footprint. It is built by ``make grade-compact-layout`` into
+``build/1125mhz_compact/flow``, with its views in ``views/3.0/`` and the
+files of the release notes. Take all views of one release together.
+
+* The die is 142.776 x 102.060 um (14,572 um2) against 149.58 x 108.27 um
+  for releases 1.0 to 2.2, so it needs a spot of its own. Releases 1.0 to
+  2.2 share one footprint, and release 3.0 has its own.
+* Every port stands on the same edge as in release 2.2 and in the same
+  order along it, on the same layers (M4 on the west and east edges, M5 on
+  the north and south). Only the positions changed: the codeword pins from
+  51.36 to 76.03 um of the west edge, the decoded pins from 28.81 to 60.49
+  um of the east edge, the register port from 49.69 to 140.62 um of the
+  north edge, and the south pins from 80.36 to 98.13 um and from 134.36 to
+  140.62 um. The pin coordinates are in ``doc/pin_map_3.0.rst``, generated
+  from the routed layout (``make grade-compact-pin-map``).
+* The supply pins are on M9 as before, 13 shapes for each net over the new
+  core.
+* Setup slack at SS is +37.3 ps and hold slack at FF +10.8 ps (run 09
+  sign-off). The core_clk tree reaches the port registers at a mean of
+  206.6 ps at SS, 156.8 ps at TT and 130.9 ps at FF, so time the top with
+  release 3.0's models.
+* The scan description has 6,495 flops on 16 chains of at most 429, on the
+  same ports as before.
+
+Power and IR drop at TT, all estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload run
+     - Restore workload run
+   * - Power of one instance
+     - 72.92 mW (release 2.2: 72.99 mW)
+     - 74.05 mW (release 2.2: 74.13 mW)
+   * - Drop on VDD, worst point
+     - 1.68%, 11.7 mV
+     - 1.82%, 12.7 mV
+   * - Drop on VSS, worst point
+     - 1.39%, 9.7 mV
+     - 1.54%, 10.8 mV
+
+Budget 74.1 mW for each instance of release 3.0, the higher of the two. The
+share of the 3% IR-drop limit left to the level above, from the higher
+workload, is 1.18% (8.3 mV) on VDD and 1.46% (10.2 mV) on VSS, against 1.59%
+and 1.47% in release 2.2.
+
+Pin map of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pin_map_3.0.rst

@@ -1,6 +1,238 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative of release 2.2: release 2.2's RTL,
+function, ports, register map and cycle counts at the same 889 ps, laid
+out again in a die of 142.776 x 102.060 um (14,572 um2), 90.0% of the
+frozen 16,195 um2, with every port on the same edge and in the same order
+along it. It is run 09, built by ``make grade-compact-layout`` into
+``build/1125mhz_compact`` and signed off under
+``signoff/hotelier_bfd_1125mhz_compact.toml``, whose locked limits are
+release 2.2's with die_area_um2 at most 14,575. ``signoff run
+signoff/hotelier_bfd_1125mhz_compact.toml --record`` on the layout of
+commit f12c086, and then ``--release`` at f12c086, where the record is
+committed, gave SIGNOFF PASS with 31 and 32 checks passed and nothing
+open, every goal met. The release is tagged v3.0. It is a new footprint: the level
+above places it in a spot of its own, and releases 1.0 to 2.2 keep theirs.
+
+Every file of release 3.0 is its own: ``grade_1125mhz_compact/`` (settings,
+make rules and the settings of the confirming rebuild of run 08), the
+configuration, ``views/3.0/`` and ``doc/pin_map_3.0.rst``. The flow reads
+new settings that only release 3.0's settings set (``checkpoint_orients``,
+``channel_srams_below_pins``, ``register_file_clear_of_checkpoints``,
+``suspect_scan_region``, ``pin_order_table``, ``spare_cluster_count``,
+``sram_hold_first``, ``sram_gate_driver_copies`` and
+``hold_trim_ports``), so the other releases' stages do what they did:
+release 2.2's floorplan database was rebuilt byte for byte with the new
+floorplan script, and the rebuild of all six releases from a clean clone
+(below) shows releases 1.0 to 2.2 at their sums.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* The controller carries four instances of the block, so its area is paid
+  four times on each die. Release 2.2's core held its standard cells at 54%
+  of the area that macros and halos leave, with a 20 um strip above the
+  register file band at about 50% (runs/09).
+* The area plan (specification, Release 3.0) keeps the lane and register
+  file bands at their area and densities and every SRAM channel at 12 um,
+  and takes the 1,567 um2 from the logic outside the bands. At 97.7 um of
+  core height both channel SRAMs stand below the codeword pins, the second
+  checkpoint SRAM turns R0 beside the first, the register file band rises
+  past the checkpoint SRAMs only east of them, and the suspect scan has a
+  region in the codeword opening and the SRAM row gap.
+* Release 2.2 had lost 52 ps on the codeword inputs because the hold repair
+  put eight lanes' inputs behind a channel SRAM's chain of hold buffers.
+  The SRAM inputs are now repaired first, which a rebuild of run 08 with
+  that change alone confirmed (+12.2 to +49.5 ps). The final repair also
+  takes back the two or three hold buffers too many that estimated wires
+  put ahead of each lane flip-flop, and each SRAM's clock gates hang on a
+  copy of their tree buffer, so that their wires load no branch of
+  registers.
+* No RTL changed. Release 3.0's bench, coverage and mutants are release
+  2.2's on the same sources, and CI runs only release 3.0's lock and design
+  checks and the pin order's case with a swapped pair.
+
+Targets
+~~~~~~~
+
+Release 2.2's targets hold unchanged, all at once, with the die at most
+14,575 um2. Figures that rest on the SRAM macros' typical-only views are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock at SS, both modes
+     - 889 ps, setup uncertainty 28 ps, 5% derates, 10% on the SRAMs
+     - setup slack +37.3 ps (estimate)
+     - run 09 sign-off
+   * - Hold at FF, both modes
+     - uncertainty 8 ps
+     - +10.8 ps
+     - run 09 sign-off
+   * - Fabric clock
+     - 4.0 ns, setup uncertainty 120 ps
+     - setup +1,483.4 ps
+     - ``make paths`` on run 09
+   * - Port budgets, with release 2.2's lost margin recovered
+     - 380 ps codeword, 420 ps decoded, 2.0 ns register port
+     - cw inputs +34.5 ps (run 06 +63.9 ps, run 08 +12.2 ps), outputs
+       +126.6 ps; dec_ready +72.7 ps, outputs +143.5 ps; register port
+       +1,483.4 ps and +1,570.3 ps
+     - ``make paths`` on run 09
+   * - Outline
+     - about 1.4:1, die at most 14,575 um2
+     - 142.776 x 102.060 um, 1.40:1, 14,572 um2
+     - run 09 sign-off, goals; floorplan check
+   * - Pins
+     - each port on release 2.2's edge, in the same order
+     - 376 signal pins on 4 edges in release 2.2's order
+     - run 09 sign-off, frozen pin order; ``make check-pin-order``
+   * - Power at TT
+     - at most 77.0 mW on the workload run and on the restore workload
+     - 72.92 mW and 74.05 mW (estimates)
+     - run 09 sign-off; the same check with the restore workload
+   * - Static IR drop
+     - 3% per rail, 2.0 mW per SRAM
+     - 1.68% on the workload run, 1.82% on the restore workload (estimates)
+     - run 09 sign-off
+   * - SLVT share
+     - at most 28% of cells
+     - 12.1%
+     - ``make ci-slvt CI_STAGE=6_final`` on run 09
+   * - Routing layers
+     - signals on M1 to M7
+     - no signal above M7
+     - run 09 sign-off
+   * - Issue to syndrome update
+     - at most 7 cycles
+     - 6 cycles
+     - ``make ci-latency`` on the 2.2 RTL
+   * - Iteration at 128 lanes
+     - at most 79 cycles
+     - 79 cycles
+     - run 09 sign-off, workload run
+   * - Register file region
+     - one region abutting the flip lanes
+     - two boxes abutting the lane band, all 2,048 storage flops inside
+     - floorplan check on run 09
+   * - Scan
+     - 16 chains, shift at 100 MHz, capture
+     - 16 chains of at most 429 flops; shift and capture pass on the routed
+       netlist
+     - ``make ci-scan``, ``make scan-capture`` on run 09
+   * - Spare cells
+     - release 2.0's kinds, number and clusters
+     - 504 spares and tie cells and 72 tie nets of release 2.0 by name,
+       kind and tie net, in 36 clusters over the new core
+     - ``make ci-spares`` against run 06
+   * - Clock tree
+     - skew no worse than run 06's 39.9 ps at SS, or its cause named
+     - 81.5 ps at SS, 80.4 ps at FF; cause in runs/09; SRAM clocks -45.8 to
+       -6.1 ps from their flip-flops at SS
+     - ``flow/clock_report.tcl``, ``make grade-compact-macro-clocks``
+   * - Global route
+     - aiming at 0
+     - 69 tracks over the reserve on 69 edges (open, ``signoff/pending``)
+     - run 09
+   * - Router and DRC
+     - 0 violations
+     - 0 router violations, DRC and LVS clean
+     - run 09 sign-off
+   * - Faults of the release
+     - at least one, caught
+     - two codeword pins swapped in the final layout, caught by the frozen
+       pin order
+     - run 09 sign-off, faults
+
+Area before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (run 08)
+     - Release 3.0 (run 09)
+   * - Die
+     - 149.58 x 108.27 um, 16,195 um2
+     - 142.776 x 102.060 um, 14,572 um2
+   * - Core free of macros and halos
+     - 10,787 um2
+     - 9,244 um2
+   * - Standard cells at the start of placement and routed, with taps
+     - 5,903 um2 and 6,193 um2
+     - 5,891 um2 and 6,311 um2
+   * - Of them hold buffers, routed
+     - 205.5 um2
+     - 305.2 um2
+   * - Starting utilization, and cells over free area routed
+     - 56.9%, 56.7%
+     - 63.4%, 67.5%
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The views of release 3.0 are committed in ``views/3.0/``, each held by a
+[[rebuilt]] entry of its configuration to the one that ``make
+grade-compact-layout`` builds in ``build/1125mhz_compact/flow/views``. The
+layout, the routed netlist and the parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``hotelier_bfd.gds``
+     - 79134490
+     - ``797566f78452b2cf19f2b02346b977c2b1c8d0ee269c250f62e062c3bbe36e6d``
+   * - ``hotelier_bfd.v``
+     - 11356916
+     - ``75c4d72f1fa5e18ce3312d2734f8add7a435b05e04af0b54ddc66f8bc170c39c``
+   * - ``hotelier_bfd_slow.spef``
+     - 79165784
+     - ``5e032b246f8b19cc9c83ca7dff91893dc8bfe8c352b2b344b319fbcd0925d9c8``
+   * - ``hotelier_bfd_typical.spef``
+     - 79165793
+     - ``b46d693945d46440afab5ee7f904a3bf6e964641bab2396d76cc35c47ee1dda2``
+   * - ``hotelier_bfd_fast.spef``
+     - 79165834
+     - ``c12cb826e2658d1db5feedb77a4f291e26125ed1dc41415c7aa362f6711836fc``
+
+Six releases rebuild
+~~~~~~~~~~~~~~~~~~~~
+
+@REBUILD@
+
+Open and estimated
+~~~~~~~~~~~~~~~~~~
+
+* The clock tree's skew is 81.5 ps at SS against run 06's 39.9 ps. The tree
+  builder's own tree has 50.5 ps on this placement, with its four top
+  branches 49 ps apart, and a larger limit gave the same tree (runs/09).
+  Timing closes with it, at +37.3 ps.
+* The codeword inputs recover 22 of the 52 ps that release 2.2 lost, to
+  +34.5 ps against run 06's +63.9 ps. The rest goes with the skew.
+* Global routing ends 69 tracks over its reserve on 69 edges, each one
+  track over. Detailed routing left 391 violations at its time limit, which
+  the final repair's routes cleared.
+* The strip between the checkpoint SRAMs, their shared pin channel, holds
+  cells at 96% of its free area.
+* Power and IR drop rest on the SRAMs' typical views and stated power, and
+  the activity leaves glitches out, so they are estimates.
+* The sign-off's mutant draw leaves mutants 18 and 29 alive, as in release
+  2.2 on the same sources. The lock-step bench's pulse count kills 18.
+* No ATPG is run, and the chains hold 429 flops.
+
 Release 2.2
 -----------
 

@@ -948,3 +948,214 @@ in the cycles in which release 2.1 uses its pin. ``make
 grade-lp-lockstep-late`` plants a gate that opens a cycle late, and ``make
 grade-lp-lockstep-open`` gates held open, and each must be caught. The
 results are in runs/08.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2 in a smaller outline. It has release 2.2's RTL,
+function, ports, register map, cycle counts and 889 ps clock, and it is laid
+out again in a die of 90% of the frozen one, with every port on the same
+edge and in the same order along it. It is built from release 2.2's sources
+(``make grade-lp-src``) with the settings
+``grade_1125mhz_compact/settings.tcl``, and its sign-off configuration is
+``signoff/hotelier_bfd_1125mhz_compact.toml``, whose limits are release
+2.2's with die_area_um2 at most 14,575.
+
+Area plan
+~~~~~~~~~
+
+The die is 142.776 x 102.060 um (14,572 um2, 90.0% of 16,195 um2) with a
+core of 138.456 x 97.740 um (13,533 um2, 2,564 sites by 362 rows) and the
+same margin of 2.16 um, so the aspect stays 1.40:1. The netlist that enters
+placement is release 2.2's, 5,454.6 um2 of cells with their scan flip-flops,
+and with the 3,130 um2 of macros the starting utilization is 63.4%, against
+56.9% in release 2.2.
+
+The macros with their 2 um halos take 4,289 um2 of the core and leave
+9,244 um2 (10,787 um2 in release 2.2). The budget below gives each region
+its share of that area at the start of placement and after routing, from
+``make grade-compact-area`` on run 09's layout beside run 08's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Target
+     - Run 08, start and routed
+     - Run 09, start and routed
+   * - Lane band
+     - 1,304 um2
+     - 55% of its own cells
+     - 58.2%, 59.3%
+     - 58.2%, 60.4%
+   * - Register file band
+     - 2,879 um2
+     - 65% of its own cells
+     - 68.7%, 72.8%
+     - 67.4%, 74.7%
+   * - Three SRAM channels
+     - 808 um2 free of halos
+     - kept clear by soft blockages
+     - 11 to 13%
+     - 11 to 22%
+   * - Rest of the core
+     - 5,062 um2 (6,651 um2 in run 08)
+     - placement density 0.66
+     - 47.0%, 49.4%
+     - 61.7%, 65.2%
+   * - Whole core
+     - 9,244 um2 free of macros and halos
+     -
+     - 54.0%, 56.7%
+     - 63.0%, 67.5%
+
+The bands keep their area and densities, the ones that routed in runs 03,
+06 and 08, and no channel is narrowed. The whole saving of 1,567 um2 comes
+from the logic outside the bands. The bands keep their area in a shape
+6.8 um narrower and 5.4 um taller, the strip above the register file band
+falls from 20.2 to 8.6 um, the gap in the SRAM row and the row's east end
+each lose 3.4 um of width, and the west column closes up. The placement
+density stays 0.66. At 0.72 the bands packed tighter and global
+routing overflowed 231 tracks against 80 (runs/09).
+
+Global routing reserves 25% of the tracks on M2 and M3, 20% on M4 and 15%
+above. The SRAMs block M1 to M4, so over the SRAM row M6 is the only
+horizontal layer and M5 and M7 the vertical ones. The windows where demand
+comes nearest to supply are, at run 09's global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Lane band
+     - 79.0%
+     - 40.3%
+     - 79.4%
+     - 51.1%
+   * - Register file band, full width
+     - 76.1%
+     - 31.3%
+     - 74.3%
+     - 43.1%
+   * - Mouth of the osc0 and osc1 channel
+     - 72.4%
+     - 67.1%
+     - 76.6%
+     - 78.9%
+   * - Mouth of the osc2 and osc3 channel
+     - 80.6%
+     - 57.7%
+     - 84.0%
+     - 71.8%
+   * - Mouth of the decision SRAM channel
+     - 64.7%
+     - 23.2%
+     - 68.6%
+     - 31.6%
+   * - Over the oscillation counter SRAMs
+     - blocked
+     - 19 to 31%
+     - 57 to 84%
+     - 29 to 45%
+   * - West strip between the column and the bands
+     - 79.1%
+     - 54.7%
+     - 81.6%
+     - 66.4%
+
+Each channel carries the pins of two register files, about 300 nets, out
+through a mouth 12 um wide, whose vertical tracks on M3, M5 and M7 hold
+about 770 wires less the reserve and the straps. The rotators' buses cross
+the bands on the vertical layers, at 31 to 57% of M3, M5 and M7.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (x, y of the lower left corner in um)
+     - Reason
+   * - Oscillation counter SRAMs (4)
+     - south edge, 20.88 to 78.36, mirrored in pairs around 12 um channels
+     - read and written by the lanes every cycle, read by the suspect scan
+   * - Decision SRAMs (2)
+     - south edge, 100.13 and 120.50, around a 12 um channel
+     - read by the lanes and by the unload unit beside the output pins
+   * - Channel SRAMs (2)
+     - west edge, (2.16, 2.16) and (2.16, 27.79), both turned MY
+     - written from the codeword pins above them, read by the lanes
+   * - Checkpoint SRAMs (2)
+     - north-west, (2.16, 78.05) turned MY and (30.88, 78.05) turned R0
+     - a 128-bit copy path to and from the lanes, through the channel
+       that both face
+
+The vertical stack at the datapath is the SRAM row (2.16 to 35.76 um), the
+gap of 11 um that carries the SRAM pins up to the lanes, the lane band
+(46.76 to 58.86 um) and the register file band (58.86 to 91.26 um). At 97.7
+um of core height a channel SRAM above the codeword pins would stand beside
+the lane band's west end, and the register file band would run 13 um into
+the second checkpoint SRAM. So both channel SRAMs stand below the pins,
+which face the lane band's west end from 51.36 to 76.03 um, and the
+register file band takes the full width from x = 30.88 um up to the
+checkpoint SRAMs' halo at 75.87 um and only the width east of them, from x
+= 49.60 um, above it. The lane band reaches west to the column at 20.88 um.
+
+The suspect scan reads all four counter SRAMs during a restore. Left free,
+a third of it spread over the SRAM row under the lanes, and its wires
+overflowed M6 there. It has a region of its own in the two places where it
+stood in the larger outline, the opening above the channel SRAMs and the
+gap in the SRAM row.
+
+Pins, power and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Each edge keeps release 2.2's pins in release 2.2's order
+(``pin_order_table``), spread evenly on tracks over the stretch that they
+held where it still lies in the new range: the codeword pins over 51.36 to
+76.03 um of the west edge, the decoded pins over 28.81 to 60.49 um of the
+east edge, the register port over 49.69 to 140.62 um of the north edge, and
+the south pins in the gap of the SRAM row (80.36 to 98.13 um) and east of
+the row (134.36 to 140.62 um). The sign-off's frozen pin order holds the
+order against release 2.2's layout, and ``make check-pin-order`` against
+release 2.2's abstract.
+
+The power grid keeps its straps and pitches (M5 every 2.7 um, M6 to M9
+every 10.8 um) and is laid again over the new core, with the block's
+supply pins on M9.
+
+The clock tree is built as in release 2.2, with the SRAM clock gates beside
+their pins, two levels above the nearest leaf buffer. Each SRAM's gates
+hang on a copy of that tree buffer (``sram_gate_driver_copies``), which
+stands beside it on the same input net, so that the gates' wires load no
+branch of registers. Two changes in the hold repair come from the cause of
+release 2.2's lost port margin (runs/09). The SRAM inputs are repaired
+first (``sram_hold_first``), so that no register input is put behind an
+SRAM's chain of hold buffers. On estimated wires the lanes' clocks arrive
+20 to 25 ps later against the port budgets' reference than once extracted,
+and the repair put two or three hold buffers too many ahead of each lane
+flip-flop that the codeword ports reach, on the paths from cw_valid to
+every lane. The final repair takes those chains out and puts back what hold
+on extracted wires needs (``hold_trim_ports``).
+
+The spare cells are release 2.0's 36 clusters by kind, name and tie net
+(``spare_cluster_count``), laid on a grid over the new core.
+
+Expected result
+~~~~~~~~~~~~~~~
+
+Cells are expected to take about 67% of the core's free area after
+routing, about 6,200 um2, and global routing to end with 50 to 90 tracks over the
+reserve, each one track on an edge with free tracks, which detailed routing
+clears as in runs 03, 06 and 08. A smaller outline is limited by the west
+column, which holds three SRAMs and the 131 codeword pins at 0.19 um
+against a least pitch of 0.144 um, by the channels and M6 over the SRAM row, and by the west strip,
+where the codeword, channel and checkpoint traffic enters the bands at
+80% of M4 and M6. The next 2% down would take the strip above the register
+file band to about 6 um, below the height of the register port's logic.

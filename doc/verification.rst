@@ -817,3 +817,47 @@ the suspect scan was matched to the sign-off's mutated netlist (see
 Surviving mutants). The variant of it in the lane of the third bit found,
 which the ports can show, is caught by the suspect scan's unit bench, not by
 the top-level testbench.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2's RTL, the same files, laid out again in a
+smaller outline (specification, Release 3.0). Its design description is
+release 2.2's, and its function is verified by release 2.2's checks on the
+same sources: the bench, coverage, mutants and lock step of release 2.2
+stand for it, and CI does not run them twice. What is new is the layout,
+and the checks below cover it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - Sign-off function checks under release 3.0's configuration
+     - bench 16 of 16, coverage 100% of 558 lines and 215 branches,
+       mutants 28 of 30 and 19 of 20; equivalence and RTL checks of the
+       routed netlist against release 2.2's sources
+     - run 09 sign-off
+   * - Gate-level simulation of the routed netlist
+     - 24 of 24 items
+     - run 09 sign-off, gatesim
+   * - Pin order against release 2.2
+     - 376 signal pins on the same 4 edges in the same order, against
+       release 2.2's abstract and by the sign-off's frozen pin order
+       against run 08's layout
+     - ``make check-pin-order``, run 09 sign-off
+   * - Two neighbouring codeword pins swapped
+     - caught by ``make check-pin-order-fault`` (exit 1, both pins named)
+       and by the sign-off's fault ``swapped_codeword_pins``
+     - CI, run 09 sign-off
+   * - Floorplan rules of release 3.0
+     - 14 items pass on run 09; on release 2.2's layout, the channel SRAMs
+       below the pins and the checkpoint SRAMs' orientation fail
+     - ``make grade-compact-own``
+   * - Scan shift and capture on the routed netlist
+     - 16 chains; 6,495 flops and 181 outputs compared, no mismatch
+     - ``make ci-scan``, ``make scan-capture``
+   * - Issue to syndrome update, four-state reset
+     - 6 cycles; 348 core and 80 fab edges checked
+     - ``make ci-latency``, ``make xcheck``

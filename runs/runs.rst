@@ -91,6 +91,17 @@ SRAM macros' typical-only views are estimates.
      - 6 tracks over the reserve on 6 edges
      - 0 router violations, DRC deck clean
      - 42,895 cells, die 16,195 um2; 72.99 mW on the workload run
+   * - 09 release 3.0, compact derivative
+     - f12c086
+     - release 2.2's RTL laid out again in 90% of the frozen die, six
+       floorplans judged at global route, four routed; GDS, views, whole
+       sign-off
+     - +37.3 ps (sign-off)
+     - 0
+     - +10.8 ps (sign-off)
+     - 69 tracks over the reserve on 69 edges
+     - 0 router violations, DRC deck clean
+     - 44,480 cells, die 14,572 um2; 72.92 mW on the workload run
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
@@ -99,7 +110,8 @@ Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``06_1125mhz_floorplan.rst`` with ``06_congestion.png``, ``06_paths/`` and
 ``layout_labeled_2.0.png``, ``07_spare_eco.rst`` with ``07_spare_area.png``
 and ``07_paths/``, ``08_power_recovery.rst`` with ``08_layout_labeled.png``,
-``08_congestion.png`` and ``08_paths/``,
+``08_congestion.png`` and ``08_paths/``, ``09_compact.rst`` with
+``09_layout_labeled.png``, ``09_congestion.png`` and ``09_paths/``,
 ``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own
