@@ -105,7 +105,7 @@ the core less the macros with their 2 um halos.
      - 58.2%, 59.3%
      - 1,304
      - 58.2%, 60.4%
-   * - Register file band
+   * - Register file band (run 09: its full-width box)
      - 2,811
      - 68.7%, 72.8%
      - 2,879
@@ -145,6 +145,98 @@ the core less the macros with their 2 um halos.
      - 54.0%, 56.7%
      - 9,244
      - 63.0%, 67.5%
+
+Global-route demand over supply by layer, from the router's wires in each
+window against its tracks less blockages and the router's reserve (M4 over
+the register files is their 0.1 um pin slivers alone, hence over 100%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window, run 08 / run 09
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Lane band
+     - 35.3% / 44.7%
+     - 46.5% / 56.6%
+     - 71.0% / 79.0%
+     - 29.9% / 40.3%
+     - 68.7% / 79.4%
+     - 41.8% / 51.1%
+   * - Register file band (run 09: its full-width box)
+     - 30.9% / 38.9%
+     - 51.5% / 48.5%
+     - 64.2% / 76.1%
+     - 35.7% / 31.3%
+     - 60.3% / 74.3%
+     - 46.3% / 43.1%
+   * - Over oscillation counter SRAM 2
+     - blocked
+     - blocked
+     - 100.4% / 119.4%
+     - 24.6% / 26.0%
+     - 76.0% / 59.5%
+     - 36.7% / 37.3%
+   * - Over oscillation counter SRAM 3
+     - blocked
+     - blocked
+     - 73.5% / 111.8%
+     - 21.9% / 24.4%
+     - 73.3% / 84.3%
+     - 32.4% / 34.6%
+   * - Over decision SRAM 0
+     - blocked
+     - blocked
+     - 99.5% / 104.8%
+     - 13.5% / 8.0%
+     - 81.0% / 80.5%
+     - 23.9% / 15.7%
+   * - Mouth of the osc0 and osc1 channel
+     - 51.6% / 58.4%
+     - 58.8% / 74.0%
+     - 62.8% / 72.4%
+     - 44.7% / 67.1%
+     - 69.3% / 76.6%
+     - 60.6% / 78.9%
+   * - Mouth of the osc2 and osc3 channel
+     - 58.6% / 69.7%
+     - 58.6% / 71.6%
+     - 69.2% / 80.6%
+     - 44.0% / 57.7%
+     - 76.9% / 84.0%
+     - 57.2% / 71.8%
+   * - Mouth of the decision SRAM channel
+     - 38.4% / 40.9%
+     - 47.4% / 38.9%
+     - 59.6% / 64.7%
+     - 31.9% / 23.2%
+     - 57.1% / 68.6%
+     - 41.2% / 31.6%
+   * - West strip beside the bands
+     - 29.0% / 52.0%
+     - 51.2% / 65.2%
+     - 50.9% / 79.1%
+     - 34.8% / 54.7%
+     - 48.5% / 81.6%
+     - 46.9% / 66.4%
+   * - West pins
+     - 16.6% / 8.0%
+     - 26.9% / 23.3%
+     - 21.0% / 22.2%
+     - 11.9% / 10.3%
+     - 14.0% / 18.5%
+     - 14.1% / 9.1%
+   * - East pins
+     - 15.7% / 21.7%
+     - 50.3% / 58.0%
+     - 14.6% / 27.0%
+     - 38.1% / 52.4%
+     - 5.1% / 10.2%
+     - 45.2% / 60.4%
 
 In run 08 only the three SRAM channels were kept clear (11 to 13% of their
 free area). The gap in the SRAM row (60%), the strip between the checkpoint
