@@ -105,7 +105,7 @@ the core less the macros with their 2 um halos.
      - 58.2%, 59.3%
      - 1,304
      - 58.2%, 60.4%
-   * - Register file band (run 09: its full-width box)
+   * - Register file band
      - 2,811
      - 68.7%, 72.8%
      - 2,879
@@ -167,7 +167,7 @@ the register files is their 0.1 um pin slivers alone, hence over 100%):
      - 29.9% / 40.3%
      - 68.7% / 79.4%
      - 41.8% / 51.1%
-   * - Register file band
+   * - Register file band (run 09: its full-width box)
      - 30.9% / 38.9%
      - 51.5% / 48.5%
      - 64.2% / 76.1%
