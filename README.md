@@ -184,8 +184,12 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 
 `.ci/run` installs what the checks use, checks that the design tools are
 installed, and runs `make ci` with an empty HOME. On a clean clone of
-commit 4859eb8 it passed in 26 min 22 s, beside a `make signoff` run, and
-its build reached 1.29 GB at most (sampled every 15 s). Besides the flow
+commit 1b3ab3a it passed in 23 min 59 s, beside a `make signoff` run, and
+its build reached 1.32 GB at most (sampled every 15 s), against 26 min 22
+s and 1.29 GB for 4859eb8. Release 3.0's lock, design and pin order checks
+leave about 1 MB of it. The rest of the difference lies in the folder of
+release 1.0's flow (1,131 MB at the end), whose stages release 3.0 does not
+change, and was not examined further. Besides the flow
 and its checks it runs the bench-correction evidence and faults, the stop
 bench and its mutant, the function checks of every configuration (those of
 releases 2.1 and 2.2 side by side), and release 2.2's lock step on the
