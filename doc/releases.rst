@@ -211,7 +211,15 @@ layout, the routed netlist and the parasitics:
 Six releases rebuild
 ~~~~~~~~~~~~~~~~~~~~
 
-@REBUILD@
+``make signoff`` on a clean clone of f12c086 with an empty HOME and the
+locked limits beside it took 115 minutes, partly beside a CI run and
+release 3.0's own sign-off runs: SIGNOFF PASS for release 1.0 (31 checks),
+release 1.1 (32), release 2.0 (32), release 2.1 (32), release 2.2 (32) and
+release 3.0 (32, the record compared), lock included in each, every own
+check passing on each layout, and the GDS, routed netlist and SPEF of all
+six releases with the sums of these notes. The later commits change
+documents alone. CI (``.ci/run`` on a clean clone of 1b3ab3a with an empty
+HOME) passed in 23 min 59 s beside it, with its build at 1.32 GB at most.
 
 Open and estimated
 ~~~~~~~~~~~~~~~~~~

@@ -173,7 +173,7 @@ sign-off, and the synthesis, layout, simulation and equivalence tools that
 | `make check-pin-order`, `check-pin-order-fault` | each port's edge and order against release 2.2's abstract, and the same check failing on a copy with two pins swapped |
 | `make clock-compare` | the clock trees and codeword paths of releases 2.0 and 2.2 side by side, at SS and FF |
 | `make stop-quiet`, `stop-quiet-mutant` | the white-box bench of the quiet window after stop, and the mutant that it kills |
-| `make signoff` | all six releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout; @MSROW@ |
+| `make signoff` | all six releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout; on a clean clone of f12c086 with an empty HOME, 115 minutes partly beside a CI run, with SIGNOFF PASS for all six and every sum of [doc/releases.rst](doc/releases.rst) |
 | `make handoff` | copies the views that the level above reads into `views/` |
 | `make check-lef`, `check-lib`, `check-pin-map` | the abstract, the hand-off constraints, the timing models and the pin map against the routed layout |
 | `make scan-capture` | the scan capture test on the routed netlist, with the scan chain description |
