@@ -79,8 +79,20 @@ foreach inst [$block getInsts] {
 puts "Took [llength $sram_clock_pins] SRAM clock pins off their clock nets"
 
 # Build the trees
+# Where a grade gives the core clock a top level of its own, the tree builder works below its taps.
+set tree_nets {}
+if {[info exists clock_top_taps]} {
+    source flow/clock_top.tcl
+    set tree_nets [list -clk_nets [concat $clock_top_tap_nets [get_name [get_nets fab_clk]]]]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size {*}$tree_nets
+if {[info exists clock_top_taps]} {
+    clock_top_buffers_to_loads
+    foreach item [concat $clock_top_nodes $clock_top_taps] {
+        set_dont_touch [get_cells clock_top_[lindex $item 0]]
+    }
+}
 
 # Follow a net back through buffers to the port that drives it, or give nothing for a net
 # behind a clock gate or any other gate.
@@ -245,6 +257,11 @@ foreach item $sram_gate_clocks {
     [$gate findITerm CLK] connect $net
     puts [format "%s on %s, %d levels above the output of %s, %.1f um away" [$gate getName] [$net getName] \
               $level [$best getName] [microns $best_distance]]
+}
+
+# Keep the tree as built, before any repair, where the caller asks
+if {[info exists ::env(FLOW_SAVE_TREE)] && $::env(FLOW_SAVE_TREE)} {
+    save_stage 4_0_tree
 }
 
 # Time the ports against the tree

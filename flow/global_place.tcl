@@ -11,8 +11,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Cap the cell density where a grade asks
+# Each cap is a box in microns and the highest share of it, in percent, that cells may take. The
+# caps guide global placement alone: taps stand under them, which detailed placement refuses.
+set density_blockages {}
+if {[info exists density_caps]} {
+    foreach cap $density_caps {
+        lassign $cap left bottom right top density
+        lappend density_blockages [create_blockage -region [list $left $bottom $right $top] -max_density $density]
+        puts [format "Density cap %d%% in (%.2f %.2f) (%.2f %.2f)" $density $left $bottom $right $top]
+    }
+}
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed \
     -routability_target_rc_metric $place_routing_target
+foreach blockage $density_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Move the SRAMs' own gates into their channels
 # Synthesis left the write data logic of each SRAM in its module. Global placement keeps out of
