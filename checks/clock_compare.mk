@@ -8,14 +8,20 @@ CLOCK_COMPARE_BUILDS := 2.0:build/1125mhz/flow:grade_1125mhz/settings.tcl \
 	2.2:build/1125mhz_lp/flow:grade_1125mhz_lp/settings.tcl
 CLOCK_COMPARE_STAGES := 6_final 4_1_cts
 
-.PHONY: clock-compare
+# Release 3.0 stage by stage, where a build's fourth field names its stages. The tree as built
+# (4_0_tree) comes from the tree step run again with FLOW_SAVE_TREE=1 into build/diag_3.0/flow.
+CLOCK_COMPARE_BUILDS_3.0 := 3.0:build/diag_3.0/flow:grade_1125mhz_compact/settings.tcl:4_0_tree \
+	3.0:build/1125mhz_compact/flow:grade_1125mhz_compact/settings.tcl:4_1_cts,5_1_global_route,5_2_detail_route,6_final
 
-clock-compare: private THREADS := $(CLOCK_COMPARE_THREADS)
-clock-compare:
+.PHONY: clock-compare clock-compare-3.0
+
+clock-compare clock-compare-3.0: private THREADS := $(CLOCK_COMPARE_THREADS)
+clock-compare-3.0: private CLOCK_COMPARE_BUILDS := $(CLOCK_COMPARE_BUILDS_3.0)
+clock-compare clock-compare-3.0:
 	@mkdir -p $(CLOCK_COMPARE_OUT)
 	@for item in $(CLOCK_COMPARE_BUILDS); do \
 	    set -- $$(echo $$item | tr : ' '); \
-	    for stage in $(CLOCK_COMPARE_STAGES); do \
+	    for stage in $$(echo $${4:-$(CLOCK_COMPARE_STAGES)} | tr , ' '); do \
 	        for corner in slow fast; do \
 	            log=$(CLOCK_COMPARE_OUT)/release_$$1_$${stage}_$$corner.log; \
 	            echo "Clock comparison of release $$1 ($$2/$$stage) at the $$corner corner"; \

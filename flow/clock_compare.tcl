@@ -7,28 +7,38 @@ set stage 6_final
 if {[info exists ::env(REPORT_STAGE)] && $::env(REPORT_STAGE) ne ""} {
     set stage $::env(REPORT_STAGE)
 }
-set placed [expr {$stage ne "6_final"}]
+
+# Choose the wires by stage
+# A placed stage is timed with the wire estimates of the tree step, the global route with its
+# routes, a detailed route with an extraction in this session and the final stage with its SPEF.
+# REPORT_WIRES can name another of the four.
+set wires [expr {[regexp {^[1-4]_} $stage] ? "placement" : $stage eq "5_1_global_route" ? "global_routing" :
+                 $stage eq "6_final" ? "spef" : "extracted"}]
+if {[info exists ::env(REPORT_WIRES)] && $::env(REPORT_WIRES) ne ""} {
+    set wires $::env(REPORT_WIRES)
+}
+set placed [expr {$wires eq "placement"}]
 
 # Read the corner's libraries, the layout and its wires
-# A placed stage is timed with the wire estimates of the tree step, the final one with its
-# extracted parasitics.
 define_corners $corner
 foreach lib [corner_libs [dict get $corner_names $corner]] {
     read_liberty -corner $corner $lib
 }
 read_db $build/$stage.odb
 source $platform_dir/setRC.tcl
-if {$placed} {
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_wire_rc -clock -layer $clock_wire_layer
-    estimate_parasitics -placement
-} else {
-    read_spef -corner $corner $build/$stage.$corner.spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+switch $wires {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing }
+    spef { read_spef -corner $corner $build/$stage.$corner.spef }
+    default { error "unknown wires $wires" }
 }
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set block [top_block]
-puts "Clock comparison of $build/$stage at the $corner corner"
+puts "Clock comparison of $build/$stage at the $corner corner, wires: $wires"
 
 proc plain {name} {
     string map {\\ {}} $name
@@ -158,6 +168,10 @@ dict for {name net} $register_net {
         dict lappend below $at $name
     }
 }
+# Give the nets without registers an empty list, as release 3.0's copies for the SRAM gates have
+foreach name [dict keys $net_stage] {
+    dict lappend below $name
+}
 lassign [stats [dict values $arrival_late]] count low mean high
 set reference [lindex [at_mean_arrival core_clk] end]
 set reference_name [get_full_name $reference]
@@ -246,8 +260,15 @@ set gates_on {}
 dict for {gate net} $gate_net {
     dict lappend gates_on $net $gate
 }
+# Collect the nets of the tree below each net, itself included
+set subtree {}
+foreach name [dict keys $net_parent] {
+    for {set at $name} {$at ne ""} {set at [dict get $net_parent $at]} {
+        dict lappend subtree $at $name
+    }
+}
 proc branch_line {net_name} {
-    global block below arrival_late mean gates_on net_stage
+    global block below arrival_late mean gates_on net_stage subtree register_net
     set net [$block findNet $net_name]
     set driver ""
     foreach iterm [$net getITerms] {
@@ -257,14 +278,28 @@ proc branch_line {net_name} {
     }
     set offsets [lmap name [dict get $below $net_name] { expr {[dict get $arrival_late $name] - $mean} }]
     set gates [expr {[dict exists $gates_on $net_name] ? [llength [dict get $gates_on $net_name]] : 0}]
-    format "  %-5d %-28s %s %6d %+7.1f %+7.1f %+7.1f %7.1f %6.1f %5d" [dict get $net_stage $net_name] [plain $net_name] \
-        [place_of $driver] {*}[stats $offsets] [net_length $net] [wire_cap $net] $gates
+    set line [format "  %-5d %-28s %s %6d %+7.1f %+7.1f %+7.1f %7.1f %6.1f %5d" [dict get $net_stage $net_name] [plain $net_name] \
+        [place_of $driver] {*}[stats $offsets] [net_length $net] [wire_cap $net] $gates]
+
+    # Add the registers' box, the levels of their leaves and the wire of the whole branch
+    set xs [lmap name [dict get $below $net_name] { microns [[[$block findInst $name] getBBox] xCenter] }]
+    set ys [lmap name [dict get $below $net_name] { microns [[[$block findInst $name] getBBox] yCenter] }]
+    set levels [lmap name [dict get $below $net_name] { dict get $net_stage [dict get $register_net $name] }]
+    set nets [lmap name [dict get $subtree $net_name] { $block findNet $name }]
+    append line [format " %6.1f %6.1f %6.1f %6.1f %3d-%-3d %5d %8.1f %8.1f %8.1f" \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] \
+        [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] [llength $nets] \
+        [tcl::mathop::+ {*}[lmap item $nets { net_length $item }]] [tcl::mathop::+ {*}[lmap item $nets { net_hpwl $item }]] \
+        [tcl::mathop::+ {*}[lmap item $nets { wire_cap $item }]]]
 }
 puts "\nBranches below stages 1 to 3, offset of their registers' late arrival from the mean (ps)"
-puts [format "  %-5s %-28s %6s %6s %6s %7s %7s %7s %7s %6s %5s" Stage Net X Y Regs Low Mean High "Wire um" "Cap fF" Gates]
+puts "  Box is that of the registers' centres, Levels the stages of their leaf nets, and Nets, Tree um, Tree HPWL and"
+puts "  Tree fF count every net of the branch (routed wire, half perimeter of the pins and wire capacitance)."
+puts [format "  %-5s %-28s %6s %6s %6s %7s %7s %7s %7s %6s %5s %6s %6s %6s %6s %7s %5s %8s %8s %8s" Stage Net X Y Regs Low Mean High \
+          "Wire um" "Cap fF" Gates "Box x0" y0 x1 y1 Levels Nets "Tree um" "Tree HPWL" "Tree fF"]
 foreach net_name [lsort [dict keys $net_stage]] {
     set level [dict get $net_stage $net_name]
-    if {$level >= 1 && $level <= 3 && [dict exists $below $net_name]} {
+    if {$level >= 1 && $level <= 3 && [llength [dict get $below $net_name]]} {
         puts [branch_line $net_name]
     }
 }
@@ -616,8 +651,19 @@ foreach holds [lsort -integer [dict keys $by_holds]] {
 # Estimated wires follow the change, so this shows what the gates or buffers of the SRAM clock
 # pins, with their wires, cost the registers below the same nets. Nothing is saved.
 if {$placed} {
+    # Take off release 3.0's copies of tree buffers, on which the gates hang, in place of the gates
+    set taken {}
     dict for {name net} $sram_cells {
-        [clock_input [$block findInst $name]] disconnect
+        set cell [$block findInst $name]
+        set driver [driver_of [$block findNet $net]]
+        if {$driver ne "NULL" && [string match *_gate_clock_buffer [$driver getName]]} {
+            set cell $driver
+        }
+        set input [clock_input $cell]
+        if {[$input getNet] ne "NULL"} {
+            dict set taken [$cell getName] [[$input getNet] getName]
+            $input disconnect
+        }
     }
     estimate_parasitics -placement
     set without {}
@@ -625,11 +671,11 @@ if {$placed} {
         dict set without $name [late [get_pins "$name/CLK"]]
     }
     lassign [stats [dict values $without]] n low_without mean_without high_without
-    puts "\nTree without the [dict size $sram_cells] SRAM clock cells on it, estimated wires"
+    puts "\nTree without the [dict size $taken] SRAM clock cells on it, estimated wires"
     puts [format "  insertion %.1f ps mean, %.1f to %.1f ps, skew %.1f ps (with them %.1f ps mean, skew %.1f ps)" \
               $mean_without $low_without $high_without [expr {$high_without - $low_without}] $mean [expr {$high - $low}]]
     puts [format "  %-28s %6s %14s %14s" Net Regs "Offset, with" "Offset, none"]
-    foreach net [lsort -unique [dict values $sram_cells]] {
+    foreach net [lsort -unique [dict values $taken]] {
         set names [dict get $below $net]
         lassign [stats [lmap name $names { dict get $arrival_late $name }]] n low_with mean_with high_with
         lassign [stats [lmap name $names { dict get $without $name }]] n low_none mean_none high_none
