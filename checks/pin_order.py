@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import os
+import re
 import sys
 
 EDGES = ("west", "north", "east", "south")
@@ -572,6 +573,37 @@ def swap(layout_path, output_path, names_path, supply):
     return 0
 
 
+# Copy with one pin moved a track along its edge, for the fault case of a frozen pin check
+
+def move(layout_path, output_path, supply):
+    layout = read_layout(layout_path)
+    edges, skipped = order_edges(layout, supply)
+    edge = max(EDGES, key=lambda edge: len(edges[edge]))
+    pin = layout.pins[edges[edge][len(edges[edge]) // 2][1]]
+    if pin.span is None:
+        raise ReadError(f"{layout_path}: the shapes of {pin.name} share lines with other statements")
+    layer = pin.shapes[0][0]
+    along = "Y" if edge in ("west", "east") else "X"
+    steps = [int(line.split()[6]) for line in layout.lines
+             if line.startswith(f"TRACKS {along} ") and line.split()[8] == layer]
+    if not steps:
+        raise ReadError(f"{layout_path}: no {along} tracks on {layer}")
+    lines = list(layout.lines)
+    for number in range(pin.span[0] - 1, pin.span[1]):
+        found = re.search(r"PLACED \( (-?\d+) (-?\d+) \)", lines[number])
+        if found:
+            x, y = int(found.group(1)), int(found.group(2))
+            x, y = (x, y + steps[0]) if along == "Y" else (x + steps[0], y)
+            lines[number] = lines[number][:found.start()] + f"PLACED ( {x} {y} )" + lines[number][found.end():]
+            break
+    else:
+        raise ReadError(f"{layout_path}: {pin.name} has no PLACED point")
+    with open_text(output_path, "w") as text:
+        text.writelines(lines)
+    print(f"wrote {output_path} with {pin.name} moved one {layer} track ({steps[0]} units) along the {edge} edge")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the order of the signal pins along each edge of two layouts.")
     parser.add_argument("--supply", default="", help="supply nets to ignore, separated by spaces or commas")
@@ -583,12 +615,17 @@ def main():
     fault.add_argument("layout", help="LEF abstract or DEF to copy")
     fault.add_argument("output", help="copy to write")
     fault.add_argument("--names", required=True, help="file that receives the two swapped pin names")
+    shift = commands.add_parser("move", help="write a copy with one pin moved a track along its edge")
+    shift.add_argument("layout", help="DEF to copy")
+    shift.add_argument("output", help="copy to write")
     options = parser.parse_args()
     supply = set(options.supply.replace(",", " ").split())
 
     try:
         if options.command == "compare":
             return compare(options.reference, options.layout, supply)
+        if options.command == "move":
+            return move(options.layout, options.output, supply)
         return swap(options.layout, options.output, options.names, supply)
     except ReadError as error:
         for line in str(error).splitlines():
