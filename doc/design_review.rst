@@ -192,3 +192,82 @@ the same way.
      - With the RTL unchanged, CI adds only release 3.0's lock and design
        checks and the pin order check's case with a swapped pair.
      - the CI time and build size in the README
+
+Release 3.1 plan
+----------------
+
+The plan of release 3.1, release 3.0's function, clock, power, footprint
+and abstract with a core skew of at most 40 ps, no global-route overflow
+and detailed routing that converges, was read against the requirements and
+runs 06, 08 and 09 before work on it began. Each finding is folded into the
+plan. The run record named below is release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - Release 3.1 keeps release 3.0's abstract, but a new clock tree and new
+       routes can shift a pin. The level above, which takes the footprint as
+       unchanged, would then route to a pin that is no longer there.
+     - No pin moves. The sign-off's frozen table holds the pin shapes and the
+       outline against release 3.0's final layout, and a planted fault that
+       moves one pin by one track must be caught. The LEF is compared with
+       release 3.0's.
+     - the frozen check and its fault in release 3.1's sign-off, and the LEF
+       comparison
+   * - D2
+     - A routing rule for the clock can add the overflow that it is meant to
+       avoid. In ASAP7 a widened clock wire takes about 5 tracks and a
+       double-spaced one 3, and over the SRAMs M6 is the only horizontal
+       layer. A trunk from the core_clk pin (south edge, x = 88.75 um) to the
+       west column crosses the mouth of the osc2 and osc3 channel, where M6
+       is at 84%, and the codeword opening, where 41 edges are already one
+       track over.
+     - No rule is prescribed. The tracks of whatever rule is used enter the
+       track budget and the tree's wire model, and the trunk's legs run in
+       the bands. An attempt counts as failed if its global route drops a
+       clock rule or if its clock nets route much longer than estimated.
+     - the run record's clock design and per-step skew table, and each
+       attempt's global route
+   * - D3
+     - A release rule that compares noisy figures exactly fails on noise.
+       The confirming rebuild made for run 09 moved the register paths by
+       13 ps and dec_ready by 27 ps. Across runs 06, 08 and 09 the fabric
+       inputs moved by 48 ps and the cw outputs by 98 ps, and the power
+       moved by 0.07 mW between runs 08 and 09.
+     - The groups that lie within 10% of the period in run 09 (register to
+       register, into the SRAMs, cw inputs, dec inputs) must not fall below
+       their run 09 figures. Every other group keeps at least 10% of the
+       period. Power stays within 0.1 mW of release 3.0's or below it, under
+       the locked 77.0 mW.
+     - the run record's group table beside runs 06, 08 and 09, and the
+       sign-off's power on both workloads
+   * - D4
+     - Balancing the tree by added wire and load raises its insertion delay.
+       Bringing the early south-east branch (1,200 registers, 30 ps early)
+       and the others up to the west branch (1,619 registers, 19 ps late)
+       would raise the mean insertion at SS by about 19 ps, to about 245 ps,
+       and every port arc of the timing models with it. Wire added to
+       balance at SS does not scale with the cells (insertion 207.8 ps at SS
+       and 119.3 ps at FF in run 08), so legs balanced at SS drift apart at
+       FF by up to about 20 ps.
+     - Legs of about equal length get matched buffer stages, and a late
+       branch is made earlier rather than an early one later. The mean
+       insertion at SS and at FF stays at or below release 3.0's, and the
+       integration notes give how far the port arcs moved at each corner.
+     - the insertion row of the run record's table, and the timing models
+       compared with release 3.0's
+   * - D5
+     - A miss has no rule. Three attempts could reach 38 ps of skew and no
+       overflow but carry 240 um2 of hold buffers and fill the checkpoint
+       strip to 88%, and the plan would give no way to list them or to
+       close the release on them.
+     - A row of release 3.1's target table that three well-founded attempts
+       miss stands in pending with its best figure, the attempts and its
+       cause.
+     - ``signoff/pending`` and the run record's table of attempts

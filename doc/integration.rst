@@ -477,6 +477,19 @@ sign-off compares the committed copies with freshly built ones.
 The layout, netlist and parasitics are too large to commit. ``make
 release-manifest`` records their sizes and SHA-256 sums.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make views``
+     - the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+   * - ``make handoff``
+     - copies the views that the level above reads into ``views/``
+   * - ``make check-lef``, ``check-lib``, ``check-pin-map``
+     - the abstract, the hand-off constraints, the timing models and the pin
+       map against the routed layout
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 

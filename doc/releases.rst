@@ -1299,3 +1299,77 @@ Open and estimated
 * The rtl check leaves 183 of its 20,165 points to random simulation, all
   in the popcounts of the syndrome weight and the unload unit
   (doc/verification.rst).
+
+Commands by release
+-------------------
+
+Each release is built and checked by the make targets below, which you run
+from the top of the repository. The flow by stage builds release 1.0 in
+``build/flow``, and each later release has a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make synth``, ``floorplan``, ``place``, ``groute``
+     - the flow by stage, each redone only when its inputs change
+   * - ``make route``, ``make final``
+     - clock tree, routing, fill, ECO and GDS
+   * - ``make pictures``
+     - the pictures in runs/, scaled with ImageMagick
+   * - ``make eco-layout``
+     - release 1.1: the patched copy (``eco-src``), its synthesis, the ECO on
+       the routed layout of release 1.0, and its views in ``build/eco/flow``
+   * - ``make grade-layout``
+     - release 2.0: the grade's copy (``grade-src``), its synthesis and layout
+       in ``build/1125mhz``, and its views
+   * - ``make grade-proof``, ``grade-benches``, ``grade-regress``
+     - release 2.0's proofs against release 1.1, its unit benches, and its
+       regression
+   * - ``make grade-refresh-evidence``, ``grade-refresh-count-faults``
+     - the bench's refresh count: the uncorrected bench failing as recorded,
+       the corrected one passing both test orders and catching a missed or
+       doubled alert
+   * - ``make grade-eco-layout``
+     - release 2.1: the copy (``grade-eco-src``), its synthesis for the
+       equivalence check, the spare cells rewired in release 2.0's routed
+       database, and its views in ``build/1125mhz_eco/flow``
+   * - ``make grade-eco-regress``, ``grade-eco-old-rule``,
+       ``grade-eco-masks``, ``grade-eco-picture``
+     - release 2.1's regression, the bench failing on release 2.0's rule, the
+       masks that changed, and the picture of the change
+   * - ``make grade-lp-layout``
+     - release 2.2: the copy (``grade-lp-src``), its synthesis and layout in
+       ``build/1125mhz_lp``, and its views
+   * - ``make grade-lp-lockstep-runs``, ``grade-lp-lockstep-regress``,
+       ``grade-lp-lockstep-late``, ``grade-lp-lockstep-open``,
+       ``grade-lp-duty``
+     - release 2.2 beside release 2.1 in lock step: the design description's
+       runs and the restore workload, the 96-seed regression, a gate a cycle
+       late and gates held open that must be caught, and each SRAM pin's
+       access duty
+   * - ``make grade-lp-macro-clocks``, ``grade-lp-pictures``
+     - release 2.2's SRAM clocks against their flip-flops at SS and FF, and
+       its pictures in runs/
+   * - ``make clock-compare``
+     - the clock trees and codeword paths of releases 2.0 and 2.2 side by
+       side, at SS and FF
+   * - ``make grade-compact-layout``
+     - release 3.0: release 2.2's sources laid out in the smaller outline in
+       ``build/1125mhz_compact``, and its views
+   * - ``make grade-compact-own``, ``grade-compact-macro-clocks``,
+       ``grade-compact-pin-map``, ``grade-compact-area``,
+       ``grade-compact-pictures``
+     - release 3.0's own checks, SRAM clocks, pin map, area and
+       routing-demand tables beside release 2.2's, and pictures
+   * - ``make grade-hold-first``
+     - run 08 rebuilt with release 3.0's hold repair alone, which shows the
+       cause of release 2.2's lost codeword margin
+   * - ``make check-pin-order``, ``check-pin-order-fault``
+     - each port's edge and order against release 2.2's abstract, and the
+       same check failing on a copy with two pins swapped
+   * - ``make signoff``
+     - all six releases from a clean build: the flows, both ECOs, the
+       sign-off command on each configuration and the own checks on each
+       layout

@@ -487,6 +487,18 @@ Other checks
    * - Check
      - Command
      - What it shows
+   * - Test command
+     - ``make ci``
+     - code table proof, sign-off function checks of every configuration
+       (release 3.0's lock and design alone, since its sources are release
+       2.2's), release 2.2's lock step, release 3.0's pin order and its
+       swapped-pin case, flow through scan stitching with its checks,
+       equivalence of the stitched netlist with the RTL, early sign-off, the
+       own checks, and the flow on to the hand-off views with their checks
+       and the scan capture test. It also runs the bench-correction evidence
+       and faults, the stop bench and its mutant, and release 2.2's lock
+       step on the design description's runs and the restore workload with
+       its two faults
    * - Code table
      - ``python3 scripts/code_table.py check``
      - no 4-cycle, rank of the parity part equal to that of H, the committed
@@ -510,6 +522,9 @@ Other checks
        captured once on each clock and unloaded, with all 6,272 flops and
        181 outputs equal to the next state of a second copy of the netlist;
        a netlist with two chain flops swapped fails
+   * - Timing groups
+     - ``make paths``
+     - the worst path of each timing group and the near-critical endpoints
    * - Regression
      - ``make regress``
      - 192,000 frames on 96 seeds over every outcome and error weight,
