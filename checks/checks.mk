@@ -26,9 +26,47 @@ include tools/sim.mk
 
 .PHONY: ci ci-code-table ci-function ci-equiv ci-early ci-own-checks
 .PHONY: ci-slvt ci-utilization ci-latency ci-scan ci-handoff ci-spares
+.PHONY: ci-layout-head ci-layout-route ci-layout-early ci-layout-handoff
 
-ci: ci-code-table stop-quiet stop-quiet-mutant ci-function ci-eco ci-grade ci-grade-eco-lp ci-grade-lp-lockstep ci-grade-compact ci-flow ci-equiv ci-early ci-own-checks ci-handoff
+# Checks side by side
+# .ci/run makes this target with -j2, so two checks run at a time. The flow's stages take the
+# thread count of flow/settings.tcl, and every other check gets the rest of the cores in
+# CI_SIGNOFF_JOBS. The function checks of the releases start in the order below, ci-function
+# first since it needs no copy of the sources.
+CI_FUNCTIONS := ci-function ci-grade ci-grade-lp ci-grade-eco ci-eco
+
+ci: ci-layout-head ci-code-table stop-quiet stop-quiet-mutant $(CI_FUNCTIONS) ci-layout-route ci-layout-early \
+		ci-layout-handoff ci-grade-lp-lockstep ci-grade-compact
 	@echo "ci: all checks passed"
+
+# Layout groups
+# Each group runs in a make of its own, one target at a time, so that no two stages of the flow
+# run side by side and no two makes check the stages' inputs at once.
+ifdef CI_LAYOUT_GROUP
+.NOTPARALLEL:
+endif
+CI_LAYOUT_MAKE = $(MAKE) --no-print-directory CI_LAYOUT_GROUP=yes
+
+# Flow through scan stitching, its equivalence and own checks
+ci-layout-head:
+	@$(CI_LAYOUT_MAKE) ci-flow ci-equiv ci-own-checks
+
+# Routed layout through the shift-mode ECO
+# These stages add about 420 MB to the build, which leaves room for one function check beside
+# them but not two, so they wait until only ci-eco, the last to start, is left.
+ci-layout-route: | ci-layout-head $(filter-out ci-eco,$(CI_FUNCTIONS))
+	@$(CI_LAYOUT_MAKE) $(FLOW_BUILD)/6_1_eco.odb
+
+# Early sign-off beside the final layout, where a slot is free
+# The -o keeps this make from checking the stages' inputs while the final layout's make checks
+# them.
+ci-layout-early: | ci-layout-head $(CI_FUNCTIONS)
+	@$(CI_LAYOUT_MAKE) -o $(CI_LAYOUT).odb ci-early
+
+# Final layout and hand-off
+# The final stages and views bring the build to its peak, so they wait for every function check.
+ci-layout-handoff: | ci-layout-route $(CI_FUNCTIONS)
+	@$(CI_LAYOUT_MAKE) ci-handoff
 
 # Code table
 ci-code-table:

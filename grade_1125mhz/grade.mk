@@ -183,7 +183,9 @@ include tools/grade_sim.mk
 .PHONY: grade-benches $(addprefix grade-bench-,$(GRADE_BENCHES))
 
 # Run every bench in both simulators, one line each, and fail if any run failed
-grade-benches:
+# The copy comes first, because the benches' own makes check its inputs too and must not do so
+# while another make copies it.
+grade-benches: | grade-src
 	@failed=""; \
 	for bench in $(GRADE_BENCHES); do \
 	  for run in $(GRADE_BENCH_RUNS); do \

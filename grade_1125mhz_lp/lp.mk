@@ -96,10 +96,9 @@ ci-grade-lp: grade-lp-src
 	$(call signoff_partial,--only $(GRADE_LP_CI_CHECKS),$(GRADE_LP_BUILD)/ci/function)
 ci-grade-lp: CI_SIGNOFF := signoff/hotelier_bfd_1125mhz_lp.toml
 
-# Run the function checks of releases 2.1 and 2.2 side by side, which saves CI about 4 minutes
+# Function checks of releases 2.1 and 2.2
 .PHONY: ci-grade-eco-lp
-ci-grade-eco-lp:
-	$(MAKE) -j2 --output-sync=target ci-grade-eco ci-grade-lp
+ci-grade-eco-lp: ci-grade-eco ci-grade-lp
 
 # Pictures of run 08 for runs/
 .PHONY: grade-lp-pictures
