@@ -3,9 +3,14 @@
 # Settings, from the grade:
 #   clock_top_nodes  {name parent master ?x y?} each; the node without a parent is driven by the
 #                    clock port, and a node without a place stands at the mean of its children
-#   clock_top_taps   {name parent master box} each; box {x0 y0 x1 y1} in microns, first match wins
+#   clock_top_taps   {name parent master box ?pull? ?lead?} each; box {x0 y0 x1 y1} in microns, first
+#                    match wins; a tap stands at its sinks' centre, or the share pull of the way towards
+#                    its parent, and its registers are balanced to lead ps after the mean
 #   clock_top_gates  {pattern node} each: the node that a register clock gate whose name matches
 #                    hangs on, first match; each gate moves to the centre of its registers
+#   clock_top_gate_master  master that the register clock gates take, where given
+#   clock_top_rule   create_ndr options of a routing rule for the nets that the nodes drive
+source flow/clock_balance.tcl
 set block [top_block]
 set clock_net [[$block findBTerm $clock_top_port] getNet]
 
@@ -54,6 +59,9 @@ foreach iterm [$clock_net getITerms] {
         if {[$load isInputSignal]} {
             lappend loads $load
         }
+    }
+    if {[info exists clock_top_gate_master]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_top_gate_master]
     }
     set centre [clock_top_centre $loads]
     clock_top_place $inst {*}$centre
@@ -143,6 +151,16 @@ proc clock_top_node_place {name} {
     dict set clock_top_places $name $place
     return $place
 }
+# Pull taps towards their parents where a grade asks
+foreach item $clock_top_taps {
+    lassign $item name parent master box pull
+    if {$pull ne ""} {
+        lassign [dict get $clock_top_places $name] x y
+        lassign [clock_top_node_place $parent] parent_x parent_y
+        dict set clock_top_places $name [list [expr {$x + $pull * ($parent_x - $x)}] [expr {$y + $pull * ($parent_y - $y)}]]
+    }
+}
+
 set clock_top_tap_nets {}
 foreach item [concat $clock_top_nodes $clock_top_taps] {
     lassign $item name parent
@@ -160,6 +178,14 @@ foreach item [concat $clock_top_nodes $clock_top_taps] {
 }
 foreach iterm $clock_top_gate_pins {
     lappend clock_top_tap_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+
+# Give the nodes' nets their own routing rule where a grade asks
+if {[info exists clock_top_rule]} {
+    create_ndr -name clock_top {*}$clock_top_rule
+    foreach item $clock_top_nodes {
+        assign_ndr -ndr clock_top -net clock_top_[lindex $item 0]
+    }
 }
 
 # Report the top level

@@ -86,7 +86,8 @@ if {[info exists clock_top_taps]} {
     set tree_nets [list -clk_nets [concat $clock_top_tap_nets [get_name [get_nets fab_clk]]]]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size {*}$tree_nets
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size {*}$tree_nets \
+    {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 if {[info exists clock_top_taps]} {
     clock_top_buffers_to_loads
     foreach item [concat $clock_top_nodes $clock_top_taps] {
@@ -257,6 +258,16 @@ foreach item $sram_gate_clocks {
     [$gate findITerm CLK] connect $net
     puts [format "%s on %s, %d levels above the output of %s, %.1f um away" [$gate getName] [$net getName] \
               $level [$best getName] [microns $best_distance]]
+}
+
+# Balance the top level once the SRAM clocks hang on the tree
+if {[info exists clock_top_taps]} {
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    clock_top_balance $clock_top_swaps clock_top_estimate
+    foreach item [concat $clock_top_nodes $clock_top_taps] {
+        set_dont_touch [get_cells clock_top_[lindex $item 0]]
+    }
 }
 
 # Keep the tree as built, before any repair, where the caller asks
