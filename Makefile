@@ -59,6 +59,7 @@ include grade_1125mhz/grade.mk
 include grade_1125mhz_eco/eco.mk
 include grade_1125mhz_lp/lp.mk
 include grade_1125mhz_compact/compact.mk
+include grade_1125mhz_compact_cts/compact_cts.mk
 
 # Synthesis
 $(B)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(COMMON) $(FUNC_SDCS) FORCE
@@ -102,7 +103,7 @@ $(eval $(call stage,2_2_scan_swap,scan_swap,$(B)/2_1_floorplan.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(B)/2_2_scan_swap.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(B)/3_1_global_place.odb,flow/spare_cells.tcl))
 $(eval $(call stage,3_3_detail_place,detail_place,$(B)/3_2_scan_stitch.odb))
-$(eval $(call stage,4_1_cts,cts,$(B)/3_3_detail_place.odb,flow/clock_top.tcl))
+$(eval $(call stage,4_1_cts,cts,$(B)/3_3_detail_place.odb,flow/clock_top.tcl flow/clock_balance.tcl))
 $(eval $(call stage,5_1_global_route,global_route,$(B)/4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,detail_route,$(B)/5_1_global_route.odb))
 $(eval $(call stage,5_3_fill,fill,$(B)/5_2_detail_route.odb))
@@ -214,7 +215,7 @@ clean:
 SIGNOFF_OUT := build/signoff/$(TOP)
 .PHONY: signoff signoff-run signoff-own pictures
 
-signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff grade-lp-signoff grade-compact-signoff
+signoff: signoff-run signoff-own eco-signoff grade-signoff grade-eco-signoff grade-lp-signoff grade-compact-signoff grade-cts-signoff
 
 signoff-run: signoff-files
 	signoff run signoff/hotelier_bfd.toml --out $(SIGNOFF_OUT)

@@ -36,7 +36,7 @@ include tools/sim.mk
 CI_FUNCTIONS := ci-function ci-grade ci-grade-lp ci-grade-eco ci-eco
 
 ci: ci-layout-head ci-code-table stop-quiet stop-quiet-mutant $(CI_FUNCTIONS) ci-layout-route ci-layout-early \
-		ci-layout-handoff ci-grade-lp-lockstep ci-grade-compact
+		ci-layout-handoff ci-grade-lp-lockstep ci-grade-compact ci-grade-cts
 	@echo "ci: all checks passed"
 
 # Layout groups
