@@ -68,7 +68,7 @@ proc clock_top_groups {} {
     set block [top_block]
     set groups {}
     foreach item $clock_top_taps {
-        set inst [$block findInst clock_top_[lindex $item 0]]
+        set inst [$block findInst clock_top_[lindex $item 0]_buffer]
         set lead [lindex $item 5]
         dict set groups $inst [list [clock_top_registers [[clock_top_output $inst] getNet]] \
                                    [expr {$lead eq "" ? 0.0 : $lead}]]

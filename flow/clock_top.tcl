@@ -96,7 +96,7 @@ set clock_top_children {}
 set clock_top_places {}
 foreach item [concat $clock_top_nodes $clock_top_taps] {
     lassign $item name parent master
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_top_$name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_top_${name}_buffer]
     set net [odb::dbNet_create $block clock_top_$name]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
@@ -164,7 +164,7 @@ foreach item $clock_top_taps {
 set clock_top_tap_nets {}
 foreach item [concat $clock_top_nodes $clock_top_taps] {
     lassign $item name parent
-    set inst [$block findInst clock_top_$name]
+    set inst [$block findInst clock_top_${name}_buffer]
     clock_top_place $inst {*}[clock_top_node_place $name]
     clock_top_join_region $inst {*}[clock_top_node_place $name]
     if {$parent eq ""} {

@@ -91,7 +91,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
 if {[info exists clock_top_taps]} {
     clock_top_buffers_to_loads
     foreach item [concat $clock_top_nodes $clock_top_taps] {
-        set_dont_touch [get_cells clock_top_[lindex $item 0]]
+        set_dont_touch [get_cells clock_top_[lindex $item 0]_buffer]
     }
 }
 
@@ -266,7 +266,7 @@ if {[info exists clock_top_taps]} {
     read_sdc $func_sdc
     clock_top_balance $clock_top_swaps clock_top_estimate
     foreach item [concat $clock_top_nodes $clock_top_taps] {
-        set_dont_touch [get_cells clock_top_[lindex $item 0]]
+        set_dont_touch [get_cells clock_top_[lindex $item 0]_buffer]
     }
 }
 

@@ -114,9 +114,9 @@ name = "moved_codeword_pin"
 build = "python3 checks/pin_order.py move build/1125mhz_compact_cts/flow/6_final.def build/1125mhz_compact_cts/flow/6_final.moved.def && mv build/1125mhz_compact_cts/flow/6_final.moved.def build/1125mhz_compact_cts/flow/6_final.def"
 fails = "frozen"
 
-# The west tap of the lane band's south-west part taken off the root net of the clock top level
-# in the final layout, which leaves its registers without a clock
+# The tap of the west part of the lane band and the area below it taken off the clock top level's root
+# net in the final layout, which leaves its 791 registers without a clock
 [[fault]]
 name = "unclocked_clock_tap"
-build = "sed -i 's/ ( clock_top_wsw A )//' build/1125mhz_compact_cts/flow/6_final.def"
-fails = "clocks"
+build = "sed -i 's/ ( clock_top_wsw_buffer A )//' build/1125mhz_compact_cts/flow/6_final.def"
+fails = "constrained"
