@@ -115,7 +115,7 @@ build = "python3 checks/pin_order.py move build/1125mhz_compact_cts/flow/6_final
 fails = "frozen"
 
 # The tap of the west part of the lane band and the area below it taken off the clock top level's root
-# net in the final layout, which leaves its 791 registers without a clock
+# net in the final layout, which leaves its 776 sinks without a clock
 [[fault]]
 name = "unclocked_clock_tap"
 build = "sed -i 's/ ( clock_top_wsw_buffer A )//' build/1125mhz_compact_cts/flow/6_final.def"
