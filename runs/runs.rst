@@ -102,6 +102,18 @@ SRAM macros' typical-only views are estimates.
      - 69 tracks over the reserve on 69 edges
      - 0 router violations, DRC deck clean
      - 44,480 cells, die 14,572 um2; 72.92 mW on the workload run
+   * - 10 release 3.1 attempt, clock top level
+     - 76a4cc0
+     - release 3.0's netlist, footprint and pins with a clock top level,
+       eight clock designs and seven routing changes judged, GDS, views,
+       sign-off with --record; not released (decoded inputs and power)
+     - +40.5 ps (sign-off)
+     - 0
+     - +10.8 ps (sign-off)
+     - 63 tracks over the reserve on 62 edges (44 after repair)
+     - 513 violations after the router's first call, 0 after its second;
+       DRC deck clean
+     - 44,431 cells, die 14,572 um2; 73.09 mW on the workload run
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
@@ -112,6 +124,8 @@ Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 and ``07_paths/``, ``08_power_recovery.rst`` with ``08_layout_labeled.png``,
 ``08_congestion.png`` and ``08_paths/``, ``09_compact.rst`` with
 ``09_layout_labeled.png``, ``09_congestion.png`` and ``09_paths/``,
+``10_compact_cts.rst`` with ``10_layout_labeled.png``, ``10_congestion.png``
+and ``10_paths/``,
 ``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own

@@ -44,6 +44,21 @@ hotelier_bfd_1125mhz_compact,setup_slack_ns,0.037311
 hotelier_bfd_1125mhz_compact,synth_cells,35079
 hotelier_bfd_1125mhz_compact,timed_endpoints,27930
 hotelier_bfd_1125mhz_compact,wire_length_um,487252
+hotelier_bfd_1125mhz_compact_cts,bench_cycles,12483
+hotelier_bfd_1125mhz_compact_cts,bench_iteration_cycles,79
+hotelier_bfd_1125mhz_compact_cts,cell_area_um2,6219.26
+hotelier_bfd_1125mhz_compact_cts,core_area_um2,13532.7
+hotelier_bfd_1125mhz_compact_cts,die_area_um2,14571.7
+hotelier_bfd_1125mhz_compact_cts,excepted_endpoints,500
+hotelier_bfd_1125mhz_compact_cts,exceptions,23
+hotelier_bfd_1125mhz_compact_cts,hold_slack_ns,0.010801
+hotelier_bfd_1125mhz_compact_cts,max_delays_ns,14.889
+hotelier_bfd_1125mhz_compact_cts,period_ns,0.889
+hotelier_bfd_1125mhz_compact_cts,power_mw,73.0911
+hotelier_bfd_1125mhz_compact_cts,setup_slack_ns,0.040461
+hotelier_bfd_1125mhz_compact_cts,synth_cells,35079
+hotelier_bfd_1125mhz_compact_cts,timed_endpoints,27930
+hotelier_bfd_1125mhz_compact_cts,wire_length_um,482774
 hotelier_bfd_1125mhz_eco,bench_cycles,12483
 hotelier_bfd_1125mhz_eco,bench_iteration_cycles,79
 hotelier_bfd_1125mhz_eco,cell_area_um2,6086.9
