@@ -769,3 +769,15 @@ Pin map of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: pin_map_3.0.rst
+
+Release 3.1 attempt
+-------------------
+
+Release 3.1 (run 10) has release 3.0's footprint, pins and LEF
+(``views/3.1/hotelier_bfd.lef`` equals ``views/3.0/hotelier_bfd.lef``) and
+new timing models in ``views/3.1/``, but it was not released (release
+notes, Release 3.1), so the level above keeps release 3.0's views and
+parasitics. Had it been, the level above would have taken its timing
+models and parasitics again. Its three parasitics files, like those of
+every release, come from the kit's one extraction rule set at each corner,
+so they differ only in rounding.

@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 3.1, not released
+-------------------------
+
+Release 3.1 was to be release 3.0 with a clock distribution designed from
+the floorplan and its routing relieved: release 3.0's function, clock,
+power, footprint, pins and LEF, with the core_clk skew at most 40 ps and
+no global-route overflow. Its layout is run 10, built by ``make
+grade-cts-layout`` into ``build/1125mhz_compact_cts`` from
+``grade_1125mhz_compact_cts/settings.tcl``, and its configuration
+``signoff/hotelier_bfd_1125mhz_compact_cts.toml`` includes release 3.0's
+locked limits unchanged. Run 10 meets the skew (30.1 ps at SS, 35.8 ps at
+FF, against 81.5 and 80.4 ps), lowers the mean insertion (215.8 and 129.0
+ps), the overflow (63 tracks against 69), the densest window (76.1%
+against 96.4%) and the hold buffers (260.8 against 305.2 um2), closes
+detailed routing in the router's second call, and signs off with setup
++40.5 ps and hold +10.8 ps. It loses 8.8 ps on the decoded inputs
+(+63.9 against +72.7 ps) and draws 0.17 mW more on the workload run
+(73.09 against 72.92 mW), where the plan allowed neither. So it is not
+released: release 3.0 stays current, there is no tag v3.1, and the level
+above keeps release 3.0's views. The attempts, their causes and the full
+table are in runs/10, and the misses in ``signoff/pending``.
+
+The settings that only release 3.1's settings set (``clock_top_*``,
+``density_caps``, ``route_calls``) leave the other releases as they were:
+their layouts, rebuilt with the final scripts on a clean clone, equal the
+sums below (the rebuild section of release 3.0 gives the run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make grade-cts-layout``
+     - run 10's layout and views in ``build/1125mhz_compact_cts``
+   * - ``make grade-cts-signoff``
+     - its sign-off and own checks
+   * - ``make grade-cts-area``, ``grade-cts-macro-clocks``,
+       ``grade-cts-pictures``, ``clock-compare-3.0``, ``clock-compare-3.1``
+     - its area and routing-demand tables, SRAM clocks, pictures, and the
+       clock trees of releases 3.0 and 3.1 stage by stage
+
 Release 3.0
 -----------
 

@@ -1159,3 +1159,121 @@ against a least pitch of 0.144 um, by the channels and M6 over the SRAM row, and
 where the codeword, channel and checkpoint traffic enters the bands at
 80% of M4 and M6. The next 2% down would take the strip above the register
 file band to about 6 um, below the height of the register port's logic.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with a clock distribution designed from the
+floorplan and its routing relieved where release 3.0 crowded. Its layout
+(run 10) met the skew and cut the overflow, but lost 8.8 ps on the decoded
+inputs and drew 0.17 mW more, so it was not released and release 3.0 stays
+current (runs/10). It has
+release 3.0's RTL, function, ports, register map, cycle counts, 889 ps
+clock, die, pins and LEF, so that the level above takes it in release
+3.0's place. It is built from release 2.2's sources with the settings
+``grade_1125mhz_compact_cts/settings.tcl``, and its sign-off configuration
+is ``signoff/hotelier_bfd_1125mhz_compact_cts.toml``, which includes
+release 3.0's locked limits unchanged.
+
+Clock
+~~~~~
+
+Release 3.0's tree builder put its root 17 um south of the registers'
+centre and left the legs of its root net 24 ps apart, and ten copies of
+tree buffers for the SRAM clock gates on that net doubled the gap (runs/10).
+Release 3.1 builds the top level itself and lets the tree builder work
+only below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Place
+     - Drives
+   * - Root
+     - BUFx24 (LVT)
+     - (86.0, 40.0), where the 40 um trunk from the core_clk pin (x = 88.75
+       um, south edge) meets the register mass, below the lane band
+     - nine taps, through the cluster east of the decision SRAMs' leg
+   * - Gate node
+     - BUFx8, beside the root at (86.0, 46.0), on the port net
+     - the eight register file clock gates, each moved to its registers'
+       centre and given an LVT master (ICGx2 to start)
+   * - East leg
+     - BUFx12f at (118.0, 28.0)
+     - the tap of the 515 registers east of the decision SRAMs, whose tree
+       is shallow and took one stage more
+   * - Taps
+     - BUFx4f to BUFx24, one for each part of the floorplan: the SRAM row
+       gap with the suspect scan, the east end of the SRAM row, the west
+       and east halves of the lane band and the area below it (three), the
+       register file band in four parts
+     - at the centre of their registers; the two west taps 40% of the way
+       towards the root
+     - the tree builder's own trees, three levels of BUFx4f to BUFx12f
+       with 20 registers a leaf
+
+The taps and gates are then balanced on the tree step's placement
+estimates: the one whose registers' mean arrival at SS is furthest from the
+mean of all registers, by more than 2 ps, takes the next stronger master
+of its kind if late and the next weaker if early, one at a time, or else
+the first level of buffers below it that can step; a step that does not
+bring it nearer, or widens the spread of all registers by more than 0.5
+ps, is taken back. The scan tap aims 12 ps after the mean for the paths
+from the lanes into the suspect scan. The tree builder's buffers whose
+loads lie in the fenced bands join the band's group and stand at their
+loads' centre, so that no leaf wire crosses a band's edge. Each SRAM's
+clock gates keep release 3.0's copy of the tree buffer two levels above
+their nearest leaf, which now stands inside a tap's tree.
+
+The nets that the root, the gate node and the east leg drive (about 320 um
+routed) have a rule of twice the layer's width and spacing, about three
+tracks of M4 to M7 where a plain wire takes one, some 1,000 track-um
+against the 1.2 million of those layers' supply after the reserve. The tree
+builder gives its upper levels its own double-spaced rule, as in release
+3.0. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``)
+and routed on M4 to M7, and no clock net detours: the routed clock wire is
+about 1.5 times its pins' half perimeter, as in releases 2.0 to 3.0.
+
+The budgets at SS and FF, by step, and run 10's figures from its clock
+comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget, skew SS and FF
+     - Run 10, skew SS and FF
+     - Run 10, mean insertion SS and FF
+   * - Tree step, placement estimates, after the balance and repair
+     - 30 ps
+     - 25.3 ps, 27.8 ps
+     - 216.5 ps, 129.0 ps
+   * - Routing and extraction
+     - +10 ps
+     - +4.8 ps, +8.0 ps
+     - -0.7 ps, 0.0 ps
+   * - Final repair
+     - 0
+     - 0, 0
+     - 0, 0
+   * - Final layout
+     - at most 40 ps
+     - 30.1 ps, 35.8 ps
+     - 215.8 ps, 129.0 ps, against release 3.0's 226.3 and 142.3 ps
+
+Routing
+~~~~~~~
+
+Global placement keeps the strip between the checkpoint SRAMs at 70% of
+its area (it was 96% in release 3.0), and routability-driven placement
+swells cells where the global routes' demand passes 75% of their supply,
+against 80% before. Caps on the codeword opening and on the lane band's
+west end cleared detailed routing but moved the suspect scan's cells into
+the SRAM row gap, whose wires then crossed oscillation counter SRAM 3 on
+M6 and overflowed global routing by 180 to 440 tracks (runs/10), so the
+opening keeps release 3.0's density. Detailed routing's first call ends
+after four rounds with violations at the pins in the codeword opening
+(DRT-9910), and the stage calls the router again, up to three times, each
+call within the 1,200 s limit.

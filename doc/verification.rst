@@ -876,3 +876,19 @@ and the checks below cover it.
    * - Issue to syndrome update, four-state reset
      - 6 cycles; 348 core and 80 fab edges checked
      - ``make ci-latency``, ``make xcheck``
+
+Release 3.1 attempt
+-------------------
+
+Run 10, the release 3.1 attempt, has release 2.2's RTL, so its bench,
+coverage and mutants are release 2.2's on the same sources; CI runs its
+lock and design checks (``make ci-grade-cts``). On its layout the own
+checks (``make grade-cts-own``) pass: SLVT share 10.6%, 16 scan chains of
+at most 429 flops with shift and capture on the routed netlist, release
+2.0's spares by name in 36 clusters, starting utilization 63.4%, latency
+6 cycles, the four-state reset check, the LEF and timing models against
+the block, release 3.0's pin map, the pin order against release 2.2's
+abstract, the LEF equal to release 3.0's, and the SRAM clocks. Its
+sign-off configuration plants a codeword pin moved one track, which the
+frozen pins catch, and a clock tap taken off the top level's root net,
+which the constrained check catches.

@@ -52,7 +52,8 @@ changed. What earlier releases closed and left open is in the [release notes](do
 Open in release 3.0:
 
 * Global routing ends 69 tracks over its reserve on 69 edges, each one track over, listed in `signoff/pending` as are those of release 2.2 (6), releases 2.0 and 2.1 (9) and releases 1.0 and 1.1 (60). Detailed routing left 391 violations at its time limit, which the final repair's routes cleared.
-* The core_clk skew is 81.5 ps at SS against run 06's 39.9 ps, from the tree that the tree builder makes on this placement. Timing closes with it at +37.3 ps. The codeword inputs recover 22 of the 52 ps that release 2.2 lost, and the rest goes with the skew.
+* The core_clk skew is 81.5 ps at SS against run 06's 39.9 ps. Timing closes with it at +37.3 ps. Its cause is in runs/10: ten copies of tree buffers for the SRAM clock gates stand on the root net and add 28 ps to the builder's own 50.5 ps. The codeword inputs recover 22 of the 52 ps that release 2.2 lost, and the rest goes with the skew.
+* Release 3.1, release 3.0 with a clock top level of its own (run 10), meets the skew (30.1 ps at SS, 35.8 ps at FF) and lowers the overflow to 63 tracks, but it loses 8.8 ps on the decoded inputs and draws 0.17 mW more, so it is not released and release 3.0 stays current. Its attempts and misses are in [run 10](runs/10_compact_cts.rst) and `signoff/pending`.
 * The strip between the checkpoint SRAMs, their shared pin channel, holds cells at 96% of its free area.
 * The SRAM macros have typical views only, and the power activity leaves glitches out, so the SRAM paths, the power and the IR drop are estimates. No ATPG tool is installed, so no fault coverage is given, and the scan chains hold 429 flops.
 * The sign-off's own mutant draw runs the design description's benches alone, so it leaves sched_kill_stop alive, which the stop bench kills (`make stop-quiet-mutant`). On release 3.0 it leaves mutants 18 and 29 alive, as on release 2.2. Mutant 18 holds a register file's read-gate enable at 1, which no port shows and the lock-step bench's pulse count catches.
@@ -76,7 +77,7 @@ you can make a link to a folder of your choice.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` runs with an empty HOME after it installs what the checks use and checks that the design tools are installed |
-| `make signoff` | all six releases from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout |
+| `make signoff` | all six releases and the release 3.1 attempt from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout |
 
 On a clean clone of 1b3ab3a, CI passed in 23 min 59 s beside a `make signoff`
 run, its build at 1.32 GB at most (sampled every 15 s), against 26 min 22 s
