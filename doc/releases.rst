@@ -262,6 +262,20 @@ six releases with the sums of these notes. The later commits change
 documents alone. CI (``.ci/run`` on a clean clone of 1b3ab3a with an empty
 HOME) passed in 23 min 59 s beside it, with its build at 1.32 GB at most.
 
+The flow scripts of the release 3.1 attempt change the tree, global
+placement and detailed route stages only under settings that release 3.1
+alone sets. ``make signoff`` on a clean clone of 1963486, where the clock top
+level and density caps had landed, with an empty HOME, took 112 minutes and
+gave SIGNOFF PASS for all six releases, every own check passing and all 30
+sums of these notes equal. The same clone brought to 10adbdc, whose flow
+scripts are the final ones, and rebuilt by ``make final``, ``eco-layout``,
+``grade-layout``, ``grade-eco-layout``, ``grade-lp-layout`` and
+``grade-compact-layout`` reran the tree step of the four releases that
+have one (a rebuild at 90df57a had rerun their detailed route too), each
+stage's database came out equal so no later stage ran, and the GDS, routed
+netlists and SPEF of all six releases again equal the 30 sums. The
+sign-off was not run again on those unchanged files.
+
 Open and estimated
 ~~~~~~~~~~~~~~~~~~
 

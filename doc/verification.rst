@@ -490,8 +490,8 @@ Other checks
    * - Test command
      - ``make ci``
      - code table proof, sign-off function checks of every configuration
-       (release 3.0's lock and design alone, since its sources are release
-       2.2's), release 2.2's lock step, release 3.0's pin order and its
+       (releases 3.0's and the 3.1 attempt's lock and design alone, since
+       their sources are release 2.2's), release 2.2's lock step, release 3.0's pin order and its
        swapped-pin case, flow through scan stitching with its checks,
        equivalence of the stitched netlist with the RTL, early sign-off, the
        own checks, and the flow on to the hand-off views with their checks

@@ -450,9 +450,13 @@ loads the root net less and arrives earlier.
 Power
 -----
 
-The sign-off's power check at TT on the workload run gives 73.09 mW (run
-09: 72.92 mW), 4.28 mW of it in the clock network; the static IR drop is
-1.68%. The 0.17 mW over run 09 were not split by cause.
+The sign-off's power check at TT gives 73.09 mW on the workload run (run
+09: 72.92 mW) and, with ``-D workload="+test=restore_workload +seed=1"
+--only power,ir``, 74.23 mW on the restore workload (run 09: 74.05 mW).
+The clock network takes 4.28 mW against 4.06 mW in run 09, about the whole
+difference; it was not split further by cell. The static IR drop is 1.68%
+and 1.82%. Power and IR drop rest on the SRAMs' typical views, so they are
+estimates.
 
 Sign-off
 --------
@@ -464,12 +468,23 @@ and hold +10.8 ps at FF in both modes, 73.09 mW, IR drop 1.68%, die 14,572
 um2, the 79-cycle iteration, 0 router violations, DRC and LVS clean, the
 frozen pins and outline held against release 3.0's layout, coverage 100%,
 mutants 28 of 30 and 19 of 20. The fault ``moved_codeword_pin`` was caught
-by the frozen pins; the fault ``unclocked_clock_tap`` was named against
-the clocks check, which passes it, and the run failed on that. The same
-fault planted by hand fails the structure check (``clock_top_wsw_buffer.A``
+by the frozen pins; the fault ``unclocked_clock_tap`` was first named
+against the clocks check, which passes it, and that run failed on it. The
+same fault planted by hand fails the structure check (``clock_top_wsw_buffer.A``
 undriven) and the constrained check (780 register clock pins without a
-clock), and the configuration now names the constrained check; the whole
-run was not repeated.
+clock), and the configuration names the constrained check. The whole run
+on the same layout then gave SIGNOFF PASS with 32 checks passed (antenna
+and levels not applicable), both faults caught and the record compared.
+
+::
+
+    PASS  frozen       2 of 2 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  power        4 of 4 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS hotelier_bfd_1125mhz_compact_cts: 32 passed; not applicable: antenna, levels
 
 The own checks (``make grade-cts-own``) all pass: SLVT share 10.6%, 16 scan
 chains of at most 429 flops, shift and capture on the routed netlist, the
@@ -529,10 +544,10 @@ Against the plan
      - run 09's table
      - at least 88.9 ps
      - +96.9 ps and more: met
-   * - Power, workload
-     - 72.92 mW
+   * - Power, workload and restore workload
+     - 72.92 mW, 74.05 mW
      - within 0.1 mW or lower, under 77.0 mW
-     - 73.09 mW: missed by 0.07 mW
+     - 73.09 mW, 74.23 mW: missed by 0.07 and 0.08 mW
    * - Die, LEF, pins
      - 142.776 x 102.060 um
      - the same
@@ -545,6 +560,5 @@ it is therefore not made: release 3.0 stays current, and run 10 stands as
 the record of the attempts. Each missed row is listed in
 ``signoff/pending`` with its attempts and cause.
 
-Not checked: the whole sign-off with the corrected fault, and ``--release``
-(not run, since the release is not made); the restore workload's power;
+Not checked: ``--release`` (not run, since the release is not made);
 ATPG; the SRAMs beyond their typical views.

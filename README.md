@@ -79,10 +79,11 @@ you can make a link to a folder of your choice.
 | `make ci` | the test command, which `.ci/run` runs with an empty HOME after it installs what the checks use and checks that the design tools are installed |
 | `make signoff` | all six releases and the release 3.1 attempt from a clean build: the flows, both ECOs, the sign-off command on each configuration and the own checks on each layout |
 
-On a clean clone of 1b3ab3a, CI passed in 23 min 59 s beside a `make signoff`
-run, its build at 1.32 GB at most (sampled every 15 s), against 26 min 22 s
-and 1.29 GB for 4859eb8. Release 3.0's checks leave about 1 MB of it, and the
-rest of the difference, in release 1.0's flow folder, was not examined further.
+CI runs two checks at a time within the machine's cores (`.ci/run` reads
+them). On a clean clone of 10adbdc with an empty HOME it passed in 16 min 51
+s, beside two sign-off runs of the release 3.1 attempt, its build at 1,279
+MiB at most (sampled every 15 s), against 23 min 59 s and 1,318 MiB for
+1b3ab3a, which ran its checks one at a time.
 
 The other releases, the flow by stage and each release's build and own checks
 are in the [release notes](doc/releases.rst) (Commands by release), the other
