@@ -1195,15 +1195,17 @@ only below it:
      - BUFx24 (LVT)
      - (86.0, 40.0), where the 40 um trunk from the core_clk pin (x = 88.75
        um, south edge) meets the register mass, below the lane band
-     - nine taps, through the cluster east of the decision SRAMs' leg
+     - eight taps and the east leg
    * - Gate node
-     - BUFx8, beside the root at (86.0, 46.0), on the port net
+     - BUFx8
+     - (86.0, 46.0), beside the root on the port net
      - the eight register file clock gates, each moved to its registers'
        centre and given an LVT master (ICGx2 to start)
    * - East leg
-     - BUFx12f at (118.0, 28.0)
-     - the tap of the 515 registers east of the decision SRAMs, whose tree
-       is shallow and took one stage more
+     - BUFx12f
+     - (118.0, 28.0)
+     - the tap of the 503 registers east of the decision SRAMs, whose tree
+       is shallow and takes one stage more
    * - Taps
      - BUFx4f to BUFx24, one for each part of the floorplan: the SRAM row
        gap with the suspect scan, the east end of the SRAM row, the west
