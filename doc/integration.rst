@@ -178,7 +178,7 @@ falls, the handshake outputs of its domain fall through a combinational path
      - Constraint, scan shift
      - Outputs gated
    * - core_rst_n
-     - 32 core_clk cycles, with core_clk running
+     - 32 core_clk cycles and 3 fab_clk cycles, with both clocks running
      - input delay 0 ps on core_clk, at most 941 ps from the port
      - input delay up to 3.0 ns, at most 10 ns from the port
      - cw_ready, dec_valid

@@ -327,7 +327,8 @@ are ignored when written.
 The counters (0x10 to 0x16) are 32 bits wide and wrap from 0xffffffff to
 0. They are cleared only by a core_clk reset. reg_irq is 1 while any
 IRQ_STATUS bit and its enable are both 1. It follows IRQ_STATUS through a
-two-flop synchronizer, two to three fab_clk cycles later.
+core_clk register and a two-flop synchronizer, one core_clk cycle plus two
+to three fab_clk cycles later.
 
 Registers 0x05 and 0x16 and bit 2 of IRQ_STATUS and IRQ_ENABLE are added in
 release 1.1. In release 1.0 addresses 0x05 and 0x16 are unmapped, so they
@@ -453,7 +454,7 @@ no transfer completes on an edge at which its reset pin is 0.
      - Minimum length
      - What it clears
    * - core_rst_n
-     - 32 core_clk cycles, with core_clk running
+     - 32 core_clk cycles and 3 fab_clk cycles, with both clocks running
      - the decoder, the codeword in progress, the registers and counters, the core side of the register port
    * - fab_rst_n
      - 8 fab_clk cycles, with fab_clk running
@@ -481,9 +482,10 @@ fab_rst_n alone
     at the fab_clk side. If its core_clk access has already been made, a
     write stays in effect. After the reset the port starts a new request
     only once the core_clk side has dropped its acknowledge, so a late
-    acknowledge is never taken for a new request. The decoder and its
+    acknowledge is never taken for a new request. A reg_req that is still 1
+    when the reset ends starts a new access. The decoder and its
     streams are not affected.
 
 Both resets
-    The block returns to its reset state. You may release them in either
-    order.
+    The block returns to its reset state. Assert both at power-up. You may
+    release them in either order.

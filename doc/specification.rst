@@ -320,9 +320,19 @@ write, clear or restore, so no row of the syndrome changes. The writes of
 the next codeword begin in the cycle after its first beat.
 
 A restore copies the syndrome shadow back in one cycle and the 72 checkpoint
-decision words back in 72 cycles plus the SRAM pipeline. During the first
-restore of a codeword the oscillation counters are read in the same 72
-cycles and the suspects are selected.
+decision words back in 72 cycles. It adds 81 cycles to a decode: the two
+columns cancelled at the boundary, the 72-cycle copy and the 7-cycle drain
+before the trial's first issue. During the first restore of a codeword the
+oscillation counters are read in the same 72 cycles and the suspects are
+selected.
+
+With dec_ready at 1, dec_valid is first 1 at the (10 + 79 n + 81 m)th
+core_clk edge after the edge that transfers the last input beat, where n and
+m are the status beat's iterations and restores fields, and a framing
+error's status beat comes at the third edge after the edge of its cw_last.
+The 64 data beats follow one a cycle and the status beat four idle cycles
+after the last of them, so a frame takes 69 cycles, and cw_ready is 1 at the
+first edge after the status beat's edge.
 
 The load unit feeds stage Q: each input beat is treated as the flip vector of
 its column, rotated by the column's four shifts and XORed into a register
@@ -407,7 +417,9 @@ Clocks, resets and modes
      - 10 ns
      - 8 ps, 120 ps
 
-The clocks are asynchronous. The register port crosses between them by a
+The clocks are asynchronous. Either clock may run slower than its
+functional period, or stop between two edges and restart, at any phase of
+the other. The register port crosses between them by a
 four-phase request and acknowledge, each synchronized by two flip-flops, with
 the address, write data and read data held stable by the protocol. The
 status interrupt crosses as a level through a two-flop synchronizer.
