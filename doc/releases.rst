@@ -56,7 +56,9 @@ release 2.2's with die_area_um2 at most 14,575. ``signoff run
 signoff/hotelier_bfd_1125mhz_compact.toml --record`` on the layout of
 commit f12c086, and then ``--release`` at f12c086, where the record is
 committed, gave SIGNOFF PASS with 31 and 32 checks passed and nothing
-open, every goal met. The release is tagged v3.0. It is a new footprint: the level
+open, every goal met. The release is tagged v3.0. Its configuration with
+the unread-input waiver named bit by bit (d6ecac2) gave SIGNOFF PASS with
+``--release`` again at d6ecac2 (runs/11). It is a new footprint: the level
 above places it in a spot of its own, and releases 1.0 to 2.2 keep theirs.
 
 Every file of release 3.0 is its own: ``grade_1125mhz_compact/`` (settings,
@@ -252,29 +254,17 @@ layout, the routed netlist and the parasitics:
 Six releases rebuild
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` on a clean clone of f12c086 with an empty HOME and the
-locked limits beside it took 115 minutes, partly beside a CI run and
-release 3.0's own sign-off runs: SIGNOFF PASS for release 1.0 (31 checks),
-release 1.1 (32), release 2.0 (32), release 2.1 (32), release 2.2 (32) and
-release 3.0 (32, the record compared), lock included in each, every own
-check passing on each layout, and the GDS, routed netlist and SPEF of all
-six releases with the sums of these notes. The later commits change
-documents alone. CI (``.ci/run`` on a clean clone of 1b3ab3a with an empty
-HOME) passed in 23 min 59 s beside it, with its build at 1.32 GB at most.
-
-The flow scripts of the release 3.1 attempt change the tree, global
-placement and detailed route stages only under settings that release 3.1
-alone sets. ``make signoff`` on a clean clone of 1963486, where the clock top
-level and density caps had landed, with an empty HOME, took 112 minutes and
-gave SIGNOFF PASS for all six releases, every own check passing and all 30
-sums of these notes equal. The same clone brought to 10adbdc, whose flow
-scripts are the final ones, and rebuilt by ``make final``, ``eco-layout``,
-``grade-layout``, ``grade-eco-layout``, ``grade-lp-layout`` and
-``grade-compact-layout`` reran the tree step of the four releases that
-have one (a rebuild at 90df57a had rerun their detailed route too), each
-stage's database came out equal so no later stage ran, and the GDS, routed
-netlists and SPEF of all six releases again equal the 30 sums. The
-sign-off was not run again on those unchanged files.
+``make signoff`` on a clean clone of d6ecac2 with an empty HOME and the
+locked limits beside it (run 11, ``runs/11_unread_input_waiver.rst``) built
+every layout from nothing and gave SIGNOFF PASS for release 1.0 (31 checks),
+release 1.1 (32), release 2.0 (32), release 2.1 (32), release 2.2 (32),
+release 3.0 (32, the record compared) and the release 3.1 attempt (32),
+lock included in each, every own check passing on each layout, and the
+GDS, routed netlist and SPEF of all six releases with the 30 sums of these
+notes. It took 199 minutes, with four of the layouts built beside it, a CI
+run and release 3.0's ``--release`` run. The flow scripts of the release
+3.1 attempt change the tree, global placement and detailed route stages
+only under settings that release 3.1 alone sets.
 
 Open and estimated
 ~~~~~~~~~~~~~~~~~~

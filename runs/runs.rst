@@ -114,6 +114,16 @@ SRAM macros' typical-only views are estimates.
      - 513 violations after the router's first call, 0 after its second;
        DRC deck clean
      - 44,431 cells, die 14,572 um2; 73.09 mW on the workload run
+   * - 11 unread-input waiver named bit by bit
+     - d6ecac2
+     - every layout rebuilt from nothing, all seven configurations signed
+       off again (SIGNOFF PASS each, release 3.0 also with --release)
+     - release 3.0 +37.3 ps (sign-off), others as recorded
+     - 0
+     - release 3.0 +10.8 ps (sign-off)
+     - unchanged (same layouts, all 30 sums equal)
+     - unchanged
+     - unchanged
 
 Records: ``01_trial_placement.rst``, ``02_first_full_pass.rst``,
 ``03_closure.rst`` with ``03_critical_paths.rst`` and the path reports in
@@ -125,7 +135,7 @@ and ``07_paths/``, ``08_power_recovery.rst`` with ``08_layout_labeled.png``,
 ``08_congestion.png`` and ``08_paths/``, ``09_compact.rst`` with
 ``09_layout_labeled.png``, ``09_congestion.png`` and ``09_paths/``,
 ``10_compact_cts.rst`` with ``10_layout_labeled.png``, ``10_congestion.png``
-and ``10_paths/``,
+and ``10_paths/``, ``11_unread_input_waiver.rst``,
 ``power_workloads.rst`` and ``regression.rst``. The sign-off figures of run 03 stand
 in ``signoff.csv``. ``layout.png``, ``layout_labeled.png`` and
 ``congestion.png`` are made by ``make pictures`` from the flow's own

@@ -37,14 +37,15 @@ report. Figures that rest on the SRAM macros' typical-only views are estimates.
 | Clock tree | for 3.0, skew no worse than run 06's 39.9 ps at SS, or its cause named | skew 51.2 ps at SS, 37.2 ps at FF | skew 81.5 ps at SS, 80.4 ps at FF, cause named in run 09 | clock report of the final layout |
 | Testbench and regression | coverage 90%, mutants 26 of 30 and 14 of 20, no mismatch | 100% of lines and branches, mutants 28 of 30 and 19 of 20, 192,000 frames on 96 seeds in lock step with release 2.1 with no mismatch | release 2.2's on the same sources | sign-off coverage and mutants, [regression record](runs/regression.rst) |
 | Routing | signals on M1 to M7, no global-route overflow | no signal above M7, 6 tracks over the reserve on 6 edges (open) | no signal above M7, 69 tracks over the reserve on 69 edges (open) | sign-off routing, `signoff/pending` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, nothing open (`--release` at c285380) | SIGNOFF PASS, 32 checks, nothing open (`--release` at f12c086) | `signoff run --release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, nothing open (`--release` at c285380) | SIGNOFF PASS, 32 checks, nothing open (`--release` at f12c086, and at d6ecac2 with the waiver named bit by bit) | `signoff run --release` |
 
 Signed off and open
 -------------------
 
 Release 3.0 is signed off (tag v3.0), and `make signoff` on a clean clone
-of f12c086 with an empty HOME gave SIGNOFF PASS for all six releases in 115
-minutes, every own check passing. Release 3.0 closes the die area of the
+of d6ecac2 with an empty HOME gave SIGNOFF PASS for all six releases and
+the release 3.1 attempt, every own check passing and every layout equal to
+its sums ([run 11](runs/11_unread_input_waiver.rst)). Release 3.0 closes the die area of the
 1.125 GHz grade, from 16,195 to 14,572 um2, and the cause of release 2.2's
 lost codeword margin, a hold repair that put eight lanes' inputs behind a
 channel SRAM's hold buffers, shown by a rebuild of run 08 with that alone
